@@ -1,0 +1,175 @@
+BUILD ?= build
+THREADS ?= 8
+
+include tools/tools.mk
+
+LEVELS := plh_lane plh_top
+
+define newline
+
+
+endef
+
+all: lane-place top-place
+.PHONY: all
+
+# kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CORNER := slow_1p08V_125C
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib
+CAPTURE := RM_IHPSG13_2P_256x32_c2_bm_bist
+CENSUS := RM_IHPSG13_1P_512x64_c2_bm_bist
+SDC_HELPERS := /opt/signoff
+
+# cells that synthesis must leave alone: clock gates are instantiated, every
+# flop needs a scan twin, and the rest is for fill, hold and antennas
+DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+    sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+design_json = $(if $(filter plh_lane,$(1)),designs/plh_lane.json,design.json)
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
+
+MACRO_LEFS_plh_lane := $(SRAM_DIR)/lef/$(CAPTURE).lef
+MACRO_LIBS_plh_lane := $(SRAM_DIR)/lib/$(CAPTURE)_$(CORNER).lib
+MACRO_LEFS_plh_top := $(PLATFORM_DIR)/lef/$(CENSUS).lef $(BUILD)/plh_lane/views/plh_lane.lef
+MACRO_LIBS_plh_top := $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib $(BUILD)/plh_lane/views/plh_lane_$(CORNER).lib
+SYNTH_LIBS_plh_lane := $(CELL_LIB) $(MACRO_LIBS_plh_lane)
+SYNTH_LIBS_plh_top := $(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib
+BLACKBOXES_plh_lane :=
+BLACKBOXES_plh_top := plh_lane
+
+script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+
+# content stamps: a stage runs again only when the bytes of its inputs change
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+FORCE:
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_NETLIST := $$($(1)_DIR)/synth/$(1).v
+$(1)_LEFS := $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$(1))
+$(1)_LIBERTY := $(CELL_LIB) $$(MACRO_LIBS_$(1))
+$(1)_SDC := constraints/$(1).func.sdc
+
+$$($(1)_DIR)/synth.stamp: $$(call rtl_files,$(1)) $$($(1)_SDC) tools/synth.tcl $$(SYNTH_LIBS_$(1)) FORCE
+	$$(call stamp,$$(SYNTH_VERSION) $$(value synthesize) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+
+$$($(1)_NETLIST): $$($(1)_DIR)/synth.stamp
+	@mkdir -p $$($(1)_DIR)/synth/reports $$($(1)_DIR)/logs
+	rm -rf $$($(1)_DIR)/synth/stages
+	DESIGN=$(1) RTL_FILES="$$(call rtl_files,$(1))" SDC=$$($(1)_SDC) LIBERTY="$$(SYNTH_LIBS_$(1))" \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BLACKBOXES="$$(BLACKBOXES_$(1))" NETLIST=$$@ \
+	STAGES=$$($(1)_DIR)/synth/stages REPORTS=$$($(1)_DIR)/synth/reports THREADS=$(THREADS) \
+	DONT_USE="$(DONT_USE)" RESET=rst_n SDC_HELPERS=$(SDC_HELPERS) $$(call synthesize,$$($(1)_DIR)/logs/synth.log)
+
+$(subst plh_,,$(1))-synth: $$($(1)_NETLIST)
+endef
+
+# $(call stage,level,name,number,input)
+define stage_rules
+$$($(1)_DIR)/$(3)_$(2).stamp: $$(call script,$(1),$(2)) flow/common.tcl flow/$(1)/settings.tcl $$($(1)_SDC) \
+        doc/interface.rst $(4) $$($(1)_LEFS) $$($(1)_LIBERTY) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(value place_and_route))
+
+$$($(1)_DIR)/$(3)_$(2).def: $$($(1)_DIR)/$(3)_$(2).stamp
+	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+	DESIGN=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$$($(1)_LEFS)" LIBERTY="$$($(1)_LIBERTY)" \
+	NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) SPEC=doc/interface.rst STAGE_IN=$(4) STAGE_OUT=$$@ \
+	STAGE_NETLIST=$$(@:.def=.v) REPORTS=$$($(1)_DIR)/reports \
+	$$(call place_and_route,$$(call script,$(1),$(2)),$$($(1)_DIR)/logs/$(3)_$(2).log)
+
+$(subst plh_,,$(1))-$(subst _,-,$(2)): $$($(1)_DIR)/$(3)_$(2).def
+.PHONY: $(subst plh_,,$(1))-$(subst _,-,$(2))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,1,$$($(level)_NETLIST))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pins,2,$$($(level)_DIR)/1_floorplan.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),macros,3,$$($(level)_DIR)/2_pins.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),scan,4,$$($(level)_DIR)/3_macros.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,5,$$($(level)_DIR)/4_scan.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),global_place,6,$$($(level)_DIR)/5_pdn.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),stitch,7,$$($(level)_DIR)/6_global_place.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),repair,8,$$($(level)_DIR)/7_stitch.def)))
+
+# lane views for the top: abstract and timing models of the placed lane, one
+# session a corner so that each model keeps its own corner's delays
+LIB_CORNER_slow := slow_1p08V_125C
+LIB_CORNER_typical := typ_1p20V_25C
+LIB_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typical := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+plh_lane_VIEWS := $(plh_lane_DIR)/views/plh_lane.lef \
+    $(foreach role,slow typical fast,$(plh_lane_DIR)/views/plh_lane_$(LIB_CORNER_$(role)).lib)
+
+$(plh_lane_DIR)/views.stamp: flow/views.tcl flow/common.tcl $(plh_lane_SDC) $(plh_lane_DIR)/8_repair.def FORCE
+	$(call stamp,$(PNR_VERSION) $(value place_and_route))
+
+$(plh_lane_VIEWS) &: $(plh_lane_DIR)/views.stamp
+	@mkdir -p $(plh_lane_DIR)/views
+	$(foreach role,slow typical fast,DESIGN=plh_lane FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(plh_lane_LEFS)" \
+	    LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(LIB_CORNER_$(role)).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_CORNER_$(role)).lib" \
+	    SDC=$(plh_lane_SDC) STAGE_IN=$(plh_lane_DIR)/8_repair.def VIEWS=$(plh_lane_DIR)/views CORNER=$(LIB_CORNER_$(role)) \
+	    $(if $(filter slow,$(role)),ABSTRACT=1) \
+	    $(call place_and_route,flow/views.tcl,$(plh_lane_DIR)/logs/views_$(role).log)$(newline))
+
+lane-views: $(plh_lane_VIEWS)
+lane-place: lane-repair
+top-place: top-repair
+.PHONY: lane-views lane-place top-place lane-synth top-synth
+
+# checks of a placed level: constraints, macros and supplies in each mode,
+# then the floorplan and scan targets; CHECKED names another database
+define check_rules
+$(1)_CHECKED = $$(or $$(CHECKED),$$($(1)_DIR)/8_repair.def)
+$(1)_CHECK_ENV = DESIGN=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$$($(1)_LEFS)" \
+    LIBERTY="$$($(1)_LIBERTY)" SPEC=doc/interface.rst STAGE_IN=$$($(1)_CHECKED)
+
+$(subst plh_,,$(1))-check-placed: $$($(1)_CHECKED)
+	@mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_CHECK_ENV) SDC=constraints/$(1).func.sdc \
+	    $$(call place_and_route,flow/check_placed.tcl,$$($(1)_DIR)/logs/check_placed_func.log)
+	$$($(1)_CHECK_ENV) SDC=constraints/$(1).shift.sdc \
+	    $$(call place_and_route,flow/check_placed.tcl,$$($(1)_DIR)/logs/check_placed_shift.log)
+
+$(subst plh_,,$(1))-check-floorplan: $$($(1)_CHECKED)
+	@mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_CHECK_ENV) $$(call place_and_route,flow/check_floorplan.tcl,$$($(1)_DIR)/logs/check_floorplan.log)
+
+$(subst plh_,,$(1))-check: $(subst plh_,,$(1))-check-placed $(subst plh_,,$(1))-check-floorplan
+.PHONY: $(subst plh_,,$(1))-check $(subst plh_,,$(1))-check-placed $(subst plh_,,$(1))-check-floorplan
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+ci-flow: lane-place lane-check
+.PHONY: ci-flow
+
+# equivalence of the flow's last netlist with the RTL
+define prove_rules
+$(subst plh_,,$(1))-equivalence: $$($(1)_DIR)/8_repair.def
+	$$(call prove,$(1),$$(call rtl_files,$(1)),$$($(1)_LIBERTY),$$($(1)_DIR)/8_repair.v,$$($(1)_DIR)/synth/stages,$$(realpath $$($(1)_DIR))/equivalence)
+.PHONY: $(subst plh_,,$(1))-equivalence
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call prove_rules,$(level))))
+
+equivalence: lane-equivalence
+.PHONY: equivalence
+
+# sign-off's early checks: constraints and taps of the placed lane, and of
+# the top from its synthesized netlist
+early: $(plh_lane_DIR)/8_repair.def $(plh_lane_VIEWS) $(plh_top_NETLIST)
+	signoff run signoff/plh_lane.toml -D build=$(BUILD) --early $(plh_lane_DIR)/8_repair.def
+	signoff run signoff/plh_top.toml -D build=$(BUILD) --early $(plh_top_NETLIST)
+.PHONY: early

@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_stage
+
+set block [ord::get_db_block]
+
+proc instances_of {master} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}
+    }
+}
+
+# lanes 0 (south) to 3 (north), all R0
+set lanes [instances_of $lane_master]
+if {[llength $lanes] != 4} {
+    error "expected 4 lanes, found [llength $lanes]"
+}
+foreach lane $lanes {
+    if {![regexp {(\d+)$} [$lane getName] -> k]} {
+        error "no lane number in [$lane getName]"
+    }
+    place_macro -macro_name [$lane getName] -location [list $west_strip [lane_bottom $k]] -orientation R0 -exact
+    $lane setPlacementStatus FIRM
+}
+
+# census bank pairs level with their lanes: bank 2K+1 above the pair's
+# channel with its pins down, bank 2K below it mirrored with its pins up
+set banks [instances_of $census_master]
+if {[llength $banks] != 8} {
+    error "expected 8 census banks, found [llength $banks]"
+}
+foreach bank $banks {
+    if {![regexp {(\d+)\D*$} [regsub {\.?u_sram$} [$bank getName] ""] -> b]} {
+        error "no bank number in [$bank getName]"
+    }
+    set k [expr {$b / 2}]
+    set height [microns [[$bank getMaster] getHeight]]
+    set channel [pair_channel_bottom $k]
+    if {$b % 2} {
+        set y [expr {$channel + $pair_channel}]
+        set orientation R0
+    } else {
+        set y [expr {$channel - $height}]
+        set orientation MX
+    }
+    place_macro -macro_name [$bank getName] -location [list $census_x $y] -orientation $orientation -exact
+    $bank setPlacementStatus FIRM
+}
+
+# keep-out around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# the channels between lanes carry wires and buffers, not logic
+for {set k 0} {$k < 3} {incr k} {
+    set low [expr {[lane_bottom $k] + $lane_height}]
+    set blockage [odb::dbBlockage_create $block [dbu $west_strip] [dbu $low] \
+        [dbu [expr {$west_strip + $lane_width}]] [dbu [expr {$low + $lane_channel}]]]
+    $blockage setSoft
+}
+
+write_stage

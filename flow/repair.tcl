@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_stage
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# scan_en needs buffers and a tree too, and the repair passes by ports that
+# are under case analysis, so release it while the ports and nets are buffered
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage placed
+report_units $::env(REPORTS)/units.rpt
+
+write_stage
+write_verilog $::env(STAGE_NETLIST)
