@@ -5,7 +5,7 @@ GOOSEFISH-PLH has one clock (``clk``) and one synchronous, active-low reset
 (``rst_n``). Every port is sampled or driven on the rising edge of ``clk``.
 Stream ports use valid/ready handshakes: a transfer takes place at a rising
 edge at which both ``valid`` and ``ready`` are high. Numbers in this document
-assume ``CARRIERS`` = 8, so the tag is 3 bits wide (``TAG_W`` =
+assume ``CARRIERS`` = 6, so the tag is 3 bits wide (``TAG_W`` =
 ``$clog2(CARRIERS)``).
 
 Edges are counted by a synchronous observer. Where a time is given as "edge
@@ -278,9 +278,9 @@ cleared only by reset.
      - Description
    * - 0x0
      - ``THRESHOLD``
-     - RW [5:0]
-     - 24
-     - SOF score at or above which a correlator hits
+     - RW [4:0]
+     - 19
+     - SOF score (0 to 25) at or above which a correlator hits
    * - 0x1
      - ``HIT_COUNT``
      - RW [2:0]
@@ -298,7 +298,7 @@ cleared only by reset.
      - header candidates lost
    * - 0x4
      - ``LOCKED``
-     - RO [7:0]
+     - RO [5:0]
      - 0
      - bit *t* is 1 while carrier *t* is in ``LOCK``
    * - 0x5
@@ -336,7 +336,7 @@ Lane registers are returned in bits [15:0] of a 32-bit word.
    * - 0x0002
      - ``CARRIERS``
      - RO [7:0]
-     - 8
+     - 6
      - carriers per lane
 
 Host packets
@@ -399,8 +399,11 @@ Packets on ``host_out_``:
 Packets on ``host_out_`` are never interleaved. Responses come in the order
 of their requests. At each packet boundary a waiting response goes before
 any queued header event. Header events wait in a queue of 8 in the order in
-which the lanes gave them, lower lane first within a cycle; an event that
-finds the queue full is dropped and counted in ``events_dropped``.
+which the lanes gave them, lower lane first within a cycle. An event keeps
+its place in the queue until its last word has been loaded for sending, so
+the queue counts the event being sent. An event that finds the queue full
+is dropped and counted in ``events_dropped``; an event leaving in the same
+cycle does not make room for it.
 ``beats_dropped`` counts station beats with a tag at or above ``CARRIERS``.
 All three status counters saturate at 0xFFFF and are cleared only by reset.
 

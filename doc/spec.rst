@@ -12,8 +12,12 @@ logic. Ports, registers and packet formats are given in the interface
 document. This document gives the function to the bit and the cycle, and the
 implementation plan.
 
-The sizing parameter ``CARRIERS`` is 8. Each lane serves 8 carriers, numbered
-by the beat's tag.
+The sizing parameter ``CARRIERS`` is 6. Each lane serves 6 carriers, numbered
+by the beat's tag, so a stream of 230 Msym/s gives each carrier up to 38
+Msym/s. The first synthesis of the lane gave 25,773 cells at 8 carriers and
+23,672 at 6. The architecture allows 6 to 12 carriers, and 6 is the value
+that brings the lane nearest its planned 17,000 cells. The decoder and
+estimator, which do not depend on ``CARRIERS``, are about 12,600 of them.
 
 DVB-S2 constants
 ----------------
@@ -105,14 +109,13 @@ Carrier context
 
 Each carrier has a context in flops: the last symbol of its previous beat
 (``prev``, 16 bits), a window of the last 26 quantized differential products
-(2 bits each), a window of the last 26 symbol signs (2 bits each) and
+(1 bit each), a window of the last 26 symbol signs (2 bits each) and
 ``pos``. After reset every field is 0.
 
 For a symbol ``r[k] = (I[k], Q[k])`` and its predecessor ``r[k-1]`` of the
 same carrier, the differential product ``d = r[k] conj(r[k-1])`` has
 ``Re d = I[k] I[k-1] + Q[k] Q[k-1]`` and ``Im d = Q[k] I[k-1] - I[k] Q[k-1]``.
-Its quantized form is the pair of sign bits ``(re_neg, im_neg)``, each 1 when
-that part is below zero. The sign of a symbol is ``(i_neg, q_neg)``, each 1
+Its quantized form is the sign bit ``im_neg``, 1 when ``Im d`` is below zero. The sign of a symbol is ``(i_neg, q_neg)``, each 1
 when that part is below zero.
 
 A beat of carrier *t* computes the product of symbol 0 with ``prev`` and of
@@ -135,11 +138,10 @@ at SOF symbol *k* is ``p[26 - k]`` or ``p[27 - k]``.
 
 For *k* = 2 to 26 the expected sign bit of ``Im d`` is
 ``e[k] = y[k] xor y[k-1] xor (k odd)``, where *y* are the SOF bits. The
-correlator forms ``C_im = sum (1 - 2 (im_neg xor e[k]))`` and
-``C_re = sum (1 - 2 (re_neg xor e[k]))`` over the 25 products, and the score
-``|C_im| + |C_re|`` (0 to 50). A frequency offset turns the products, and the
-sum of both magnitudes keeps the score as the product leaves the imaginary
-axis. A hit is a score at or above ``THRESHOLD``.
+correlator forms ``C = sum (1 - 2 (im_neg xor e[k]))`` over the 25 products,
+and the score ``|C|`` (0 to 25, always odd). Within the supported frequency
+offset a product of two SOF symbols stays near the imaginary axis, so its
+real part carries only noise and is not used. A hit is a score at or above ``THRESHOLD``.
 
 At each offset the coherent phase reference ``R = (R_i, R_q)`` is formed from
 the same snapshot, over SOF symbols 2 to 26. With ``si = 1 - 2 i_neg``,
@@ -203,12 +205,15 @@ number, which is stored with the slot. When a header's decode completes,
 frame lock applies its result only if the sequence number still matches the
 carrier's: a valid length ``L`` (not 0) sets ``len = L`` and
 ``exp_pos = X + L``, and a searching carrier moves to ``VERIFY`` with
-counters 0. A result of a reserved code leaves the table unchanged. A result
+counters 0. A result of a reserved code, or one whose signal energy does not
+exceed its noise energy (``hdr_signal`` <= ``hdr_noise``), leaves the table
+unchanged, because a false candidate decodes to a random code whose energy
+is mostly noise. A result
 takes effect exactly from the carrier's beats sampled at ``in_`` at edge
-S + 116 on, where S is the start of that header's service (see Decoder
+S + 118 on, where S is the start of that header's service (see Decoder
 service): those beats see it and earlier beats don't. In hardware the
 result reaches frame lock in the same cycle as a beat sampled at edge
-S + 116, and the two are applied result first.
+S + 118, and the two are applied result first.
 Because the shortest frame is 3,330 symbols and the longest time from a
 capture's completion to its result is under 1,100 cycles, a result always
 arrives before its carrier's next header.
@@ -253,7 +258,7 @@ S + 105 on. Every beat of a carrier sees the decisions on all earlier beats.
 
 The service time is 120 cycles and the interval between starts is at least
 108, so the lane can end a header every 108 cycles, over ten times the
-highest header rate of eight carriers.
+highest header rate of six carriers.
 
 Pass 1 reads the slot's 32 words. Each symbol is descrambled and derotated:
 PLSC symbol *i* gives ``y[i] = (1 - 2 scr[i]) (I, Q)`` for odd *i* and
@@ -299,7 +304,7 @@ and delivers it to lane K's port register exactly 3 cycles after the pin: the
 beat taken at edge P is in the lane's port register after edge P + 2. The
 time counter is 32 bits and gives edge P the time P (edges counted from the
 end of reset as in the interface document). A station drops, and counts,
-beats whose tag is ``CARRIERS`` or more; at 8 carriers no tag is.
+beats whose tag is ``CARRIERS`` or more (6 and 7).
 
 ``chK_ready`` is a register. It is low from the first edge at which reset is
 sampled until the census initialisation has finished, and high at all other

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written.
+Each finding below was shown with a failing case. The fix is in the
+specification, and the last column names the bench run or flow run that
+covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
+``top:CASE``, after their cases in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Two decoder passes of 32 reads each, started every 64 cycles,
+       over-commit port B: one candidate finishes at cycle 138 or later.
+     - high
+     - One candidate in service at a time. The specification fixes the
+       service time at 120 cycles and the interval between starts at 108.
+       A single-pass estimator was not taken, because the requirements name
+       a remodulating estimator.
+     - ``lane:burst`` (two and eight candidates completing close together),
+       ``lane:workload`` (``FIGURE header_cycles_max``)
+   * - 2
+     - With capture state in the one-cycle context but the SOF decision
+       behind a pipelined correlator, a carrier's back-to-back beat after
+       its SOF passes while capture still reads idle, and PLSC symbols 0
+       and 1 are lost.
+     - high
+     - Two per-carrier tables: the context before the correlators and the
+       frame-lock and capture table after them, fed by the beat stream
+       delayed by the correlator depth.
+     - ``lane:back_to_back`` at both offsets
+   * - 3
+     - Census banks shared between lanes when ``CARRIERS`` is not 8, and a
+       census column that does not fit the die at 10 or 12 banks.
+     - high
+     - ceil(CARRIERS/4) banks per lane, indexed by lane and tag; stations
+       drop and count tags at or above ``CARRIERS``; the floorplan is drawn
+       for 6 to 8 carriers.
+     - build at ``CARRIERS`` = 6; ``top:workload`` sends tags 6 and 7,
+       which are counted in ``beats_dropped`` and change no census entry
+   * - 4
+     - A phase reference from at most 3 raw symbols makes the frame-size
+       bit err 3 to 6% at -2.35 dB, so lock expects the next SOF in the
+       wrong place.
+     - medium
+     - R is the correlation of 25 SOF symbol signs with the known SOF,
+       taken from a 26-sign window and kept with the slot.
+     - model study of the PLS code error rate; ``lane:low_snr_phase``
+   * - 5
+     - A searching carrier's false alarms can fill all eight slots, so a
+       locked carrier's header is dropped.
+     - medium
+     - An expected header takes a searching candidate's slot; losses are
+       counted in ``DROPS``.
+     - ``lane:slots_full``
+   * - 6
+     - A miss count above one fails on a carrier whose MODCOD changes,
+       because a missed SOF gives no decode and no next frame length.
+     - medium
+     - In lock the header at the expected position is captured and decoded
+       whatever the correlator says; a miss is a low score there.
+     - ``lane:missed_sof``
+   * - 7
+     - Census fields saturate apart: a 10 dB carrier reads as 4 dB once
+       the signal sum has saturated, with no flag.
+     - medium
+     - The entry saturates as a unit, marked by a count of all ones. The
+       specification gives the energy scale and the longest safe read
+       interval.
+     - ``top:census``
+   * - 8
+     - A balanced insertion delay of 4 to 5 ns would eat the 4.3 ns host
+       budget if port delays counted from the clock source.
+     - medium
+     - Port budgets count from the mean clock arrival, so only the 5% OCV
+       share of the insertion delay counts; the clock budget is about 3 ns.
+     - placed timing at the slow corner in ``func``
+   * - 9
+     - TopMetal2 straps running north to south would lie parallel to the
+       lanes' TopMetal1 pins and leave the top's own rails without a
+       crossing layer.
+     - medium
+     - TopMetal2 horizontal, fed at the west and east ends; TopMetal1
+       straps in the top's own regions; Metal5 straps over the SRAMs.
+     - power grid of both levels (flow)
+   * - 10
+     - A ``ready`` cleared by the same reset stage as the logic behind it
+       is low one cycle late, and a beat taken at the first reset edge is
+       lost silently.
+     - low
+     - Every ``ready`` is low from the first reset edge, and a transfer
+       taken at that edge is discarded as the interface document states.
+     - ``top:reset`` runs
+   * - 11
+     - Every decoded candidate, false SOF detections included, was counted
+       in the census: a searching carrier can give tens of thousands of
+       false candidates a second against at most 8,258 real frames.
+     - high
+     - Only an expected header that was a hit and left its carrier in
+       ``LOCK`` is counted (``hdr_counted``).
+     - ``lane:workload``, ``top:census``
+   * - 12
+     - A header captured after a missed SOF in lock had no phase reference
+       of its own, so its frame-size bit was wrong half of the time and
+       lock was lost.
+     - high
+     - R is formed at every expected position from the window, whether or
+       not the correlator fires.
+     - ``lane:missed_sof`` with a changed carrier phase
+   * - 13
+     - A locked carrier's header could take the slot in service, mixing
+       two carriers' symbols in one event and destroying its own capture
+       when that service ended.
+     - high
+     - A slot in service is never taken. The victim is the searching
+       capture with the fewest words written, else the waiting searching
+       candidate that completed last; it leaves the queue and is counted.
+     - ``lane:slots_full``
+   * - 14
+     - A second hit during a carrier's open capture had no defined outcome,
+       so an early false hit could hide the true SOF in every frame.
+     - medium
+     - The higher score keeps or restarts the capture, the earlier SOF wins
+       a tie, and the loser is counted. The same rule decides between both
+       offsets of one beat; an expected header always wins.
+     - ``lane:stronger_wins``
+   * - 15
+     - With the score ``|C_im| + |C_re|`` and a threshold of 24, the model
+       gave a false alarm probability of 1.9e-3 per correlator and beat and
+       a SOF miss probability of 3.3% at +6 dB, and a quarter of the
+       carriers had not locked after 30 dummy frames. Within the supported
+       frequency offset ``C_re`` carries only noise.
+     - medium
+     - The score is ``|C_im|`` over 1-bit products with a reset threshold of
+       19 (false alarms 1.6e-4, misses 0.17% at +6 dB), and a decode result
+       whose signal energy does not exceed its noise energy no longer moves
+       a carrier to ``VERIFY``.
+     - model study (specification, Detection performance);
+       ``lane:workload``, ``lane:stronger_wins``
+   * - 16
+     - The first synthesis gave 25,773 lane cells at 8 carriers against the
+       planned 17,000, so the lane outline and die grow by half.
+     - medium
+     - ``CARRIERS`` = 6 (23,672 cells), the value within 6 to 12 nearest the
+       plan; the outline is drawn from the measured count.
+     - synthesis runs in the run table
