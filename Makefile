@@ -173,3 +173,8 @@ early: $(plh_lane_DIR)/8_repair.def $(plh_lane_VIEWS) $(plh_top_NETLIST)
 	signoff run signoff/plh_lane.toml -D build=$(BUILD) --early $(plh_lane_DIR)/8_repair.def
 	signoff run signoff/plh_top.toml -D build=$(BUILD) --early $(plh_top_NETLIST)
 .PHONY: early
+
+# the checks of every landing
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/ci.sh
+.PHONY: ci

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# the checks of every landing, each counted; any failure fails the run
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-build}"
+threads="${THREADS:-8}"
+out="$build/ci"
+mkdir -p "$out"
+
+passed=0
+failed=0
+failures=""
+
+check() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name"
+    fi
+    tail -n 25 "$out/$name.log"
+}
+
+# function: lock, design, bench and mutants at each level
+check lane_function signoff run signoff/plh_lane.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff_lane"
+check top_function signoff run signoff/plh_top.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff_top"
+
+# the lane through placement, with its constraint, macro, supply, floorplan and scan checks
+check lane_flow make BUILD="$build" THREADS="$threads" ci-flow
+
+# equivalence of that flow's last netlist with the RTL
+check lane_equivalence make BUILD="$build" THREADS="$threads" equivalence
+
+# constraints of each level against the limits, before routing
+check early make BUILD="$build" THREADS="$threads" early
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
