@@ -20,6 +20,9 @@ CORNER := slow_1p08V_125C
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib
+FAST_CORNER := fast_1p32V_m40C
+SRAM_FAST_CORNER := fast_1p32V_m55C
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib
 CAPTURE := RM_IHPSG13_2P_256x32_c2_bm_bist
 CENSUS := RM_IHPSG13_1P_512x64_c2_bm_bist
 SDC_HELPERS := /opt/signoff
@@ -36,6 +39,10 @@ MACRO_LEFS_plh_lane := $(SRAM_DIR)/lef/$(CAPTURE).lef
 MACRO_LIBS_plh_lane := $(SRAM_DIR)/lib/$(CAPTURE)_$(CORNER).lib
 MACRO_LEFS_plh_top := $(PLATFORM_DIR)/lef/$(CENSUS).lef $(BUILD)/plh_lane/views/plh_lane.lef
 MACRO_LIBS_plh_top := $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib $(BUILD)/plh_lane/views/plh_lane_$(CORNER).lib
+MACRO_LIBS_FAST_plh_lane := $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_FAST_CORNER).lib
+MACRO_LIBS_FAST_plh_top := $(PLATFORM_DIR)/lib/$(CENSUS)_$(SRAM_FAST_CORNER).lib $(BUILD)/plh_lane/views/plh_lane_$(FAST_CORNER).lib
+MACRO_GDS_plh_lane := $(SRAM_DIR)/gds/$(CAPTURE).gds
+MACRO_GDS_plh_top := $(PLATFORM_DIR)/gds/$(CENSUS).gds $(BUILD)/plh_lane/final.gds
 SYNTH_LIBS_plh_lane := $(CELL_LIB) $(MACRO_LIBS_plh_lane)
 SYNTH_LIBS_plh_top := $(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib
 BLACKBOXES_plh_lane :=
@@ -57,6 +64,7 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_NETLIST := $$($(1)_DIR)/synth/$(1).v
 $(1)_LEFS := $(TECH_LEF) $(CELL_LEF) $$(MACRO_LEFS_$(1))
 $(1)_LIBERTY := $(CELL_LIB) $$(MACRO_LIBS_$(1))
+$(1)_LIBERTY_FAST := $(CELL_LIB_FAST) $$(MACRO_LIBS_FAST_$(1))
 $(1)_SDC := constraints/$(1).func.sdc
 
 $$($(1)_DIR)/synth.stamp: $$(call rtl_files,$(1)) $$($(1)_SDC) tools/synth.tcl $$(SYNTH_LIBS_$(1)) FORCE
@@ -76,13 +84,13 @@ endef
 # $(call stage,level,name,number,input)
 define stage_rules
 $$($(1)_DIR)/$(3)_$(2).stamp: $$(call script,$(1),$(2)) flow/common.tcl flow/$(1)/settings.tcl $$($(1)_SDC) \
-        doc/interface.rst $(4) $$($(1)_LEFS) $$($(1)_LIBERTY) FORCE
+        doc/interface.rst $(4) $$($(1)_LEFS) $$($(1)_LIBERTY) $$($(1)_LIBERTY_FAST) FORCE
 	$$(call stamp,$$(PNR_VERSION) $$(value place_and_route))
 
 $$($(1)_DIR)/$(3)_$(2).def: $$($(1)_DIR)/$(3)_$(2).stamp
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	DESIGN=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$$($(1)_LEFS)" LIBERTY="$$($(1)_LIBERTY)" \
-	NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) SPEC=doc/interface.rst STAGE_IN=$(4) STAGE_OUT=$$@ \
+	LIBERTY_FAST="$$($(1)_LIBERTY_FAST)" NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) SPEC=doc/interface.rst STAGE_IN=$(4) STAGE_OUT=$$@ \
 	STAGE_NETLIST=$$(@:.def=.v) REPORTS=$$($(1)_DIR)/reports \
 	$$(call place_and_route,$$(call script,$(1),$(2)),$$($(1)_DIR)/logs/$(3)_$(2).log)
 
@@ -100,8 +108,30 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,5,$$($(level)_D
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),global_place,6,$$($(level)_DIR)/5_pdn.def)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),stitch,7,$$($(level)_DIR)/6_global_place.def)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),repair,8,$$($(level)_DIR)/7_stitch.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,9,$$($(level)_DIR)/8_repair.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),global_route,10,$$($(level)_DIR)/9_cts.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,11,$$($(level)_DIR)/10_global_route.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,12,$$($(level)_DIR)/11_route.def)))
 
-# lane views for the top: abstract and timing models of the placed lane, one
+# final layout: DEF and netlist of the last stage, and the GDS with the
+# kit's cells and memories merged in by KLayout
+define final_rules
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/12_final.def
+	cp $$< $$@
+	cp $$(<:.def=.v) $$(@:.def=.v)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def flow/merge_gds.py $$($(1)_LEFS) $$(MACRO_GDS_$(1))
+	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$$($(1)_LEFS)" -rd def=$$< -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(MACRO_GDS_$(1))" \
+	    -rd top=$(1) -rd out=$$@ > $$($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
+
+$(subst plh_,,$(1))-final: $$($(1)_DIR)/final.def $$($(1)_DIR)/final.gds
+.PHONY: $(subst plh_,,$(1))-final
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+
+# lane views for the top: abstract and timing models of the routed lane, one
 # session a corner so that each model keeps its own corner's delays
 LIB_CORNER_slow := slow_1p08V_125C
 LIB_CORNER_typical := typ_1p20V_25C
@@ -112,21 +142,24 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 plh_lane_VIEWS := $(plh_lane_DIR)/views/plh_lane.lef \
     $(foreach role,slow typical fast,$(plh_lane_DIR)/views/plh_lane_$(LIB_CORNER_$(role)).lib)
 
-$(plh_lane_DIR)/views.stamp: flow/views.tcl flow/common.tcl $(plh_lane_SDC) $(plh_lane_DIR)/8_repair.def FORCE
+LANE_VIEW_STAGE ?= final
+$(plh_lane_DIR)/views.stamp: flow/views.tcl flow/common.tcl $(plh_lane_SDC) $(plh_lane_DIR)/$(LANE_VIEW_STAGE).def FORCE
 	$(call stamp,$(PNR_VERSION) $(value place_and_route))
 
 $(plh_lane_VIEWS) &: $(plh_lane_DIR)/views.stamp
 	@mkdir -p $(plh_lane_DIR)/views
 	$(foreach role,slow typical fast,DESIGN=plh_lane FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(plh_lane_LEFS)" \
 	    LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(LIB_CORNER_$(role)).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_CORNER_$(role)).lib" \
-	    SDC=$(plh_lane_SDC) STAGE_IN=$(plh_lane_DIR)/8_repair.def VIEWS=$(plh_lane_DIR)/views CORNER=$(LIB_CORNER_$(role)) \
+	    SDC=$(plh_lane_SDC) STAGE_IN=$(plh_lane_DIR)/$(LANE_VIEW_STAGE).def VIEWS=$(plh_lane_DIR)/views CORNER=$(LIB_CORNER_$(role)) \
 	    $(if $(filter slow,$(role)),ABSTRACT=1) \
 	    $(call place_and_route,flow/views.tcl,$(plh_lane_DIR)/logs/views_$(role).log)$(newline))
 
 lane-views: $(plh_lane_VIEWS)
 lane-place: lane-repair
 top-place: top-repair
-.PHONY: lane-views lane-place top-place lane-synth top-synth
+lane-layout: lane-final
+top-layout: top-final
+.PHONY: lane-views lane-place top-place lane-layout top-layout lane-synth top-synth
 
 # checks of a placed level: constraints, macros and supplies in each mode,
 # then the floorplan and scan targets; CHECKED names another database

@@ -21,6 +21,73 @@ proc read_stage {} {
     read_def $::env(STAGE_IN)
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::layout_dont_use
+}
+
+# slow and fast corners, for the stages from the clock tree on
+proc read_corners {} {
+    define_corners slow fast
+    foreach lef $::env(LEFS) {
+        read_lef $lef
+    }
+    foreach lib $::env(LIBERTY) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBERTY_FAST) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# constraints of a level with its tree built: port budgets then count from
+# the mean clock arrival, which the helper of the constraints reads off the tree
+proc read_clocked_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
+
+proc read_clocked_stage {} {
+    read_corners
+    read_def $::env(STAGE_IN)
+    read_clocked_sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::layout_dont_use
+}
+
+# supply pins of cells, taps, fill and the memories, on the rails
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+proc set_global_route_layers {} {
+    set_routing_layers -signal $::signal_layers
+    dict for {layer share} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+
+# setup and hold at each corner
+proc report_corners {name} {
+    set file $::env(REPORTS)/$name.rpt
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 >> $file
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+    foreach corner {slow fast} {
+        puts "corner $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+        report_clock_latency -scenes $corner -digits 3
+    }
+    report_clock_skew -digits 3 >> $file
+    report_design_area >> $file
 }
 
 proc write_stage {} {
@@ -34,6 +101,11 @@ proc report_stage {name} {
     report_tns -digits 3 >> $file
     report_design_area >> $file
 }
+
+# cells that layout must not pick: clock gates, fill, decap, antenna diodes
+# and tristate drivers; delay cells are left free for hold repair
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+    sg13g2_fill* sg13g2_decap* sg13g2_dllr* sg13g2_dlhr* sg13g2_dlhq*}
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}

@@ -5,9 +5,11 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_sdc $::env(SDC)
 
+# rows stop one row short of the north and south edges, because the vias
+# on the edge rails would otherwise reach past the die
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
 
 # tracks on the cells' grid, which the kit's own pitches miss
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -8,7 +8,7 @@ foreach buffer $buffers {
     if {[$buffer getOrient] ne "R0"} {
         fault "capture buffer in [$buffer getOrient], its pins do not face down"
     }
-    if {[$box yMax] != [$die yMax]} {
+    if {[$box yMax] != [$die yMax] - [dbu $core_margin]} {
         fault "capture buffer is not at the north edge"
     }
     set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]

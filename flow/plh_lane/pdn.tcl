@@ -3,12 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_stage
 
 # supplies of cells and of the capture buffer
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

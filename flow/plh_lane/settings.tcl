@@ -1,7 +1,8 @@
 # floorplan
 set site CoreSite
-set die_width 2367.36
-set die_height 532.98
+set core_margin 3.78
+set die_width 2201.76
+set die_height 510.3
 set utilization_target 54.0
 set utilization_tolerance 2.0
 set signal_layers Metal2-Metal5
@@ -33,3 +34,23 @@ set place_density 0.62
 # scan
 set scan_chains 4
 set scan_first_bit 0
+
+# clock tree and repair
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.15
+set cts_options {}
+set sram_clock_pins {u_capture_buffer.u_sram/A_CLK u_capture_buffer.u_sram/B_CLK}
+set sram_hold_margin 0.1
+set setup_margin 0.0
+set hold_margin 0.03
+set hold_buffer_percent 10
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_layers {Metal2 Metal5}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600
+
+# views
+set open_layers {TopMetal1}

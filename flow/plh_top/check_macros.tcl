@@ -56,7 +56,7 @@ foreach k {0 1 2 3} {
         fault "pair $k is not level with lane $k"
     }
     set channel [microns [expr {[[$lower getBBox] xMin] - [$lane xMax]}]]
-    if {$channel > 35.04 + 0.01 || $channel < 0} {
+    if {abs($channel - $census_channel) > 0.01} {
         fault "channel between lane $k and its pair is $channel um"
     }
 }

@@ -47,6 +47,11 @@ foreach bank $banks {
     $bank setPlacementStatus FIRM
 }
 
+# every tied pin, most of them the census banks' bit masks, gets a tie
+# cell of its own, so that global placement puts it beside its pin
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 # keep-out around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -57,5 +62,9 @@ for {set k 0} {$k < 3} {incr k} {
         [dbu [expr {$west_strip + $lane_width}]] [dbu [expr {$low + $lane_channel}]]]
     $blockage setSoft
 }
+
+# the channel between the lanes and the census column is kept for the
+# lanes' east pins and the buses that run along it
+odb::dbBlockage_create $block [dbu [expr {$west_strip + $lane_width}]] 0 [dbu $census_x] [dbu $die_height]
 
 write_stage

@@ -1,14 +1,16 @@
 # floorplan
 set site CoreSite
+set core_margin 3.78
 set row_height 3.78
-set lane_width 2367.36
-set lane_height 532.98
+set lane_width 2201.76
+set lane_height 510.3
 set west_strip 90.24
-set lane_bottom 37.8
+set south_band 226.8
+set lane_bottom $south_band
 set lane_channel 34.02
 set lane_pitch [expr {$lane_height + $lane_channel}]
-set census_channel 35.04
-set pair_channel 60.48
+set census_channel 70.08
+set pair_channel 90.72
 set die_height [expr {$lane_bottom + 4 * $lane_height + 3 * $lane_channel + 15.12}]
 set die_width [expr {round(1.5 * $die_height / 0.48) * 0.48}]
 set signal_layers Metal2-TopMetal1
@@ -34,11 +36,12 @@ for {set k 0} {$k < 4} {incr k} {
         [expr {[lane_bottom $k] + $lane_height - 6.0}]]
 }
 
-# macros
+# macros and the channels kept for routing
 set lane_master plh_lane
 set census_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set memory_masters [list $census_master]
 set macro_halo 5.0
+set tie_separation 2.0
 
 # power grid
 set rail_width 0.44
@@ -53,10 +56,30 @@ set census_strap_width 2.0
 set census_strap_pitch 16.0
 set census_strap_offset 6.0
 
-# placement
-set place_density 0.45
+# placement; the report builder's queue is spread out, since its event
+# buses from all four lanes meet there
+set place_density 0.40
+set padded_cells u_report.*
+set padding_sites 12
 
 # scan
 set scan_chains 4
 set scan_first_bit 16
 set block_scan_chains 4
+
+# clock tree and repair
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.3
+set cts_options {}
+set sram_clock_pins {u_census*/A_CLK}
+set sram_hold_margin 0.1
+set setup_margin 0.0
+set hold_margin 0.03
+set hold_buffer_percent 10
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_layers {Metal2 TopMetal1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 5400
