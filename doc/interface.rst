@@ -176,9 +176,9 @@ leaves a flop.
      - lane register address
    * - ``cfg_wdata``
      - in
-     - 16
+     - 5
      - east
-     - write data
+     - write data; no lane register is wider than 5 bits
    * - ``cfg_rvalid``
      - out
      - 1

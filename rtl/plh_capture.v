@@ -312,7 +312,7 @@ module plh_capture #(
         end
     end
 
-    // service start; the record is read from the slot, which cannot change while in service
+    // service start, with the record read from the slot, which cannot change while in service
     reg [SLOTS-1:0] service_select;
 
     always @(posedge clk) begin

@@ -12,7 +12,7 @@ module plh_lane #(
     input  wire                        cfg_valid,
     input  wire                        cfg_write,
     input  wire [3:0]                  cfg_addr,
-    input  wire [15:0]                 cfg_wdata,
+    input  wire [4:0]                  cfg_wdata,
     output wire                        cfg_rvalid,
     output wire [15:0]                 cfg_rdata,
 

@@ -9,7 +9,7 @@ module plh_lane_config #(
     input  wire                cfg_valid,
     input  wire                cfg_write,
     input  wire [3:0]          cfg_addr,
-    input  wire [15:0]         cfg_wdata,
+    input  wire [4:0]          cfg_wdata,
     output reg                 cfg_rvalid,
     output reg  [15:0]         cfg_rdata,
 
@@ -47,7 +47,7 @@ module plh_lane_config #(
     always @(posedge clk) begin
         access_write <= cfg_write;
         access_addr  <= cfg_addr;
-        access_wdata <= cfg_wdata[4:0];
+        access_wdata <= cfg_wdata;
     end
 
     wire write = access_valid & access_write;
