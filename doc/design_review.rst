@@ -151,3 +151,14 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - ``CARRIERS`` = 6 (23,672 cells), the value within 6 to 12 nearest the
        plan; the outline is drawn from the measured count.
      - synthesis runs in the run table
+   * - 17
+     - With 35 um between the lanes and the census column and 60 um pair
+       channels, global routing of the top overflowed on every placement
+       tried: the channel carries the lanes' east pins, the shared
+       configuration bus and the scan chains, and repair buffers filled it.
+     - medium
+     - The lane-to-census channel is 70.08 um wide with no rows, the pair
+       channels are 90.72 um, the south band 226.80 um, and every tied SRAM
+       pin has its own tie cell. The plain channels between lanes stay at
+       34.02 um, within the requirement of 35 um.
+     - top global route in the run table; the floorplan check of the flow

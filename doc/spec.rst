@@ -349,6 +349,284 @@ taken at the first edge at which ``rst_n`` is sampled low is discarded.
 Packets and beats under way when reset comes are lost, and the host must
 start a new packet after reset.
 
+Detection performance
+---------------------
+
+The figures in this section were computed with the reference model, whose
+correlators, decoder, estimator and frame lock are bit-exact to this
+specification. Every table was made by one run of
+``python3 model/study.py --seed 20241`` with its default sample sizes
+(20,000 headers a point, about 2,000,000 correlator positions a false alarm
+row and 40 acquisitions a row), on 4 processes in about two minutes.
+
+Each header has a random PLS code (all 128 codes) and a random carrier phase,
+is preceded by random QPSK payload, and is given AWGN and a residual
+frequency offset, stated as a fraction of the symbol rate. The input power is
+held at 45 RMS (31.8 RMS per part) whatever the Es/N0, as an AGC ahead of the
+channelizer would hold it, and the symbols are rounded and clipped to 8 bits.
+An entry such as ``<5e-05`` means that no event was seen in the sample.
+
+PLS code error rate
+~~~~~~~~~~~~~~~~~~~
+
+The code is decoded at the true header position with R taken from the same
+beat, which is how frame lock decodes an expected header. Every code that
+differs from the one sent counts as an error. Made by
+``python3 model/study.py --seed 20241``, 20,000 headers a point.
+
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Es/N0 (dB)  0.00%    0.10%    0.15%    0.20%    0.25%    0.30%    0.40%    0.50%    1.00%
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+-3          1.0e-04  1.0e-04  3.0e-04  5.5e-04  2.7e-03  9.4e-03  7.0e-02  3.0e-01  1.0e+00
+-2          <5e-05   <5e-05   1.0e-04  4.0e-04  4.5e-04  4.0e-03  5.1e-02  2.7e-01  1.0e+00
+-1          <5e-05   <5e-05   <5e-05   5.0e-05  1.5e-04  1.6e-03  3.6e-02  2.5e-01  1.0e+00
++0          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   7.5e-04  2.4e-02  2.2e-01  1.0e+00
++1          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   1.0e-04  1.3e-02  2.0e-01  1.0e+00
++2          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   5.0e-05  8.1e-03  1.9e-01  1.0e+00
++3          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   5.9e-03  1.8e-01  1.0e+00
++4          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   6.0e-03  1.7e-01  1.0e+00
++5          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   4.4e-03  1.7e-01  1.0e+00
++6          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   3.4e-03  1.8e-01  1.0e+00
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+Nearly every error at a frequency offset is in b6, which is decided against
+the phase reference R. R is measured over SOF symbols 2 to 26 and the
+transform peak over PLSC symbols 1 to 64, so their centres are 44 symbols
+apart and an offset f turns one against the other by 44 x 360 x f degrees
+(79 degrees at 0.5%). At 1% the turn passes 90 degrees and the transform
+itself loses most of its gain, so the other bits fail too. The table below
+counts the errors in b6 alone, from the same run and headers.
+
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Es/N0 (dB)  0.00%    0.10%    0.15%    0.20%    0.25%    0.30%    0.40%    0.50%    1.00%
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+-3          1.0e-04  1.0e-04  3.0e-04  5.0e-04  2.7e-03  9.1e-03  6.8e-02  2.8e-01  6.7e-02
+-2          <5e-05   <5e-05   1.0e-04  4.0e-04  4.5e-04  4.0e-03  5.1e-02  2.6e-01  4.9e-02
+-1          <5e-05   <5e-05   <5e-05   5.0e-05  1.5e-04  1.6e-03  3.5e-02  2.5e-01  3.4e-02
++0          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   7.5e-04  2.4e-02  2.2e-01  1.7e-02
++1          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   1.0e-04  1.3e-02  2.0e-01  9.5e-03
++2          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   5.0e-05  8.1e-03  1.9e-01  3.9e-03
++3          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   5.9e-03  1.8e-01  1.9e-03
++4          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   6.0e-03  1.7e-01  3.5e-04
++5          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   4.4e-03  1.7e-01  5.0e-05
++6          <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   <5e-05   3.4e-03  1.8e-01  5.0e-05
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+SOF miss probability
+~~~~~~~~~~~~~~~~~~~~
+
+A miss is a score under ``THRESHOLD`` at the true SOF, which is also how
+frame lock counts a miss at an expected position. The offset turns each
+differential product by only 360 x f degrees (3.6 degrees at 1%), so the
+sign of its imaginary part, and with it the miss probability, hardly changes
+up to 1%. Made by ``python3 model/study.py --seed 20241``, 20,000 headers a
+point.
+
+Frequency offset 0%:
+
+==========  =======  =======  =======  =======  =======  =======  =======
+Es/N0 (dB)  13       15       17       19       21       23       25
+==========  =======  =======  =======  =======  =======  =======  =======
+-3          6.5e-01  7.8e-01  8.8e-01  9.4e-01  9.8e-01  9.9e-01  1.0e+00
+-2          5.1e-01  6.6e-01  7.9e-01  9.0e-01  9.6e-01  9.9e-01  1.0e+00
+-1          3.5e-01  5.1e-01  6.6e-01  8.0e-01  9.0e-01  9.6e-01  9.9e-01
++0          2.0e-01  3.3e-01  4.9e-01  6.6e-01  8.1e-01  9.2e-01  9.8e-01
++1          9.1e-02  1.7e-01  3.0e-01  4.8e-01  6.6e-01  8.3e-01  9.4e-01
++2          2.9e-02  7.0e-02  1.5e-01  2.8e-01  4.6e-01  6.8e-01  8.6e-01
++3          6.9e-03  1.9e-02  5.2e-02  1.3e-01  2.7e-01  5.0e-01  7.3e-01
++4          7.5e-04  3.7e-03  1.2e-02  4.0e-02  1.1e-01  3.0e-01  5.4e-01
++5          <5e-05   3.5e-04  2.0e-03  8.6e-03  3.3e-02  1.4e-01  3.4e-01
++6          <5e-05   5.0e-05  1.5e-04  1.8e-03  7.5e-03  5.7e-02  1.6e-01
+==========  =======  =======  =======  =======  =======  =======  =======
+
+Frequency offset 0.5%:
+
+==========  =======  =======  =======  =======  =======  =======  =======
+Es/N0 (dB)  13       15       17       19       21       23       25
+==========  =======  =======  =======  =======  =======  =======  =======
+-3          6.5e-01  7.8e-01  8.8e-01  9.4e-01  9.8e-01  9.9e-01  1.0e+00
+-2          5.1e-01  6.6e-01  7.9e-01  8.9e-01  9.6e-01  9.9e-01  1.0e+00
+-1          3.5e-01  5.0e-01  6.6e-01  8.0e-01  9.0e-01  9.7e-01  9.9e-01
++0          2.0e-01  3.3e-01  5.0e-01  6.6e-01  8.1e-01  9.2e-01  9.8e-01
++1          9.0e-02  1.7e-01  3.0e-01  4.8e-01  6.6e-01  8.4e-01  9.4e-01
++2          3.1e-02  6.9e-02  1.5e-01  2.8e-01  4.6e-01  6.8e-01  8.7e-01
++3          6.0e-03  1.9e-02  5.3e-02  1.3e-01  2.7e-01  5.0e-01  7.4e-01
++4          1.0e-03  3.4e-03  1.2e-02  4.2e-02  1.1e-01  3.0e-01  5.5e-01
++5          1.5e-04  6.5e-04  2.4e-03  1.1e-02  3.6e-02  1.5e-01  3.4e-01
++6          <5e-05   <5e-05   1.0e-04  1.1e-03  6.6e-03  5.5e-02  1.7e-01
+==========  =======  =======  =======  =======  =======  =======  =======
+
+Frequency offset 1.0%:
+
+==========  =======  =======  =======  =======  =======  =======  =======
+Es/N0 (dB)  13       15       17       19       21       23       25
+==========  =======  =======  =======  =======  =======  =======  =======
+-3          6.4e-01  7.7e-01  8.7e-01  9.4e-01  9.8e-01  9.9e-01  1.0e+00
+-2          5.1e-01  6.7e-01  8.0e-01  8.9e-01  9.5e-01  9.8e-01  1.0e+00
+-1          3.5e-01  5.0e-01  6.6e-01  8.1e-01  9.0e-01  9.7e-01  9.9e-01
++0          2.1e-01  3.3e-01  5.0e-01  6.7e-01  8.2e-01  9.2e-01  9.8e-01
++1          9.6e-02  1.8e-01  3.1e-01  4.8e-01  6.7e-01  8.4e-01  9.4e-01
++2          2.9e-02  7.0e-02  1.5e-01  2.8e-01  4.6e-01  6.9e-01  8.7e-01
++3          5.6e-03  2.0e-02  5.4e-02  1.3e-01  2.6e-01  4.9e-01  7.3e-01
++4          5.5e-04  3.1e-03  1.2e-02  4.0e-02  1.1e-01  3.0e-01  5.5e-01
++5          <5e-05   2.5e-04  1.8e-03  8.4e-03  3.4e-02  1.5e-01  3.4e-01
++6          <5e-05   <5e-05   <5e-05   1.2e-03  7.6e-03  5.8e-02  1.7e-01
+==========  =======  =======  =======  =======  =======  =======  =======
+
+SOF false alarm probability
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The false alarm probability is the chance that one correlator hits at one
+beat of payload. It does not depend on the Es/N0, and it equals the
+probability that 25 independent fair signs give ``|C|`` at or above
+``THRESHOLD``, which is the last row (exact). Made by
+``python3 model/study.py --seed 20241``, 1,995,000 positions a row.
+
+=================  =======  =======  =======  =======  =======  =======  =======
+input              13       15       17       19       21       23       25
+=================  =======  =======  =======  =======  =======  =======  =======
+noise only         1.5e-02  4.1e-03  9.4e-04  1.6e-04  1.9e-05  1.0e-06  <5e-07
+QPSK +0 dB         1.4e-02  4.1e-03  9.0e-04  1.5e-04  1.8e-05  2.0e-06  5.0e-07
+QPSK +6 dB         1.5e-02  4.1e-03  9.3e-04  1.6e-04  1.6e-05  1.0e-06  <5e-07
+QPSK +12 dB        1.5e-02  4.1e-03  8.9e-04  1.5e-04  1.8e-05  1.5e-06  <5e-07
+QPSK +20 dB        1.5e-02  4.0e-03  9.2e-04  1.6e-04  1.7e-05  1.0e-06  <5e-07
+fair signs, exact  1.5e-02  4.1e-03  9.1e-04  1.6e-04  1.9e-05  1.5e-06  6.0e-08
+=================  =======  =======  =======  =======  =======  =======  =======
+
+Only searching carriers produce false candidates, because frame lock ignores
+hits away from the expected position. At the reset ``THRESHOLD`` of 19 a lane
+whose carriers all search meets a false candidate about every 3,100 beats,
+which takes 3.5% of the decoder's service intervals of 108 cycles. At 15 the
+same lane would fill 89% of them.
+
+Signal-over-noise test
+~~~~~~~~~~~~~~~~~~~~~~
+
+Frame lock takes a result only when ``hdr_signal`` exceeds ``hdr_noise``.
+With the estimator of this specification that condition is
+``|G|^2 > 32 sum |y[i]|^2``, apart from rounding. For a true header it holds
+when the estimated Es/N0 is above 0 dB. For a false candidate it needs 64
+symbols of payload that match one codeword about as well as a header at 0 dB,
+which random data does not do. The first column gives the share of true
+headers that were decoded right and still held back, the second the share
+held back whatever their code. The third gives the share of false candidates
+on payload whose code has a frame length, which frame lock would take without
+the test, and the last the share that has a frame length and passes the test.
+Made by ``python3 model/study.py --seed 20241``, 20,000 headers and 20,000
+payload windows a row.
+
+==========  =======================  =====================  =============================  =======================
+Es/N0 (dB)  true header, right code  true header, any code  false candidate, valid length  false candidate, passes
+==========  =======================  =====================  =============================  =======================
+-3          9.9e-01                  9.9e-01                9.1e-01                        <5e-05
+-2          9.6e-01                  9.6e-01                9.0e-01                        <5e-05
+-1          8.1e-01                  8.1e-01                9.1e-01                        <5e-05
++0          4.5e-01                  4.5e-01                9.1e-01                        <5e-05
++1          1.1e-01                  1.1e-01                9.1e-01                        <5e-05
++2          7.3e-03                  7.3e-03                9.1e-01                        <5e-05
++3          5.0e-05                  5.0e-05                9.1e-01                        <5e-05
++4          <5e-05                   <5e-05                 9.0e-01                        <5e-05
++5          <5e-05                   <5e-05                 9.1e-01                        <5e-05
++6          <5e-05                   <5e-05                 9.0e-01                        <5e-05
+==========  =======================  =====================  =============================  =======================
+
+The false candidates here were taken on payload alone. A false hit that lands
+close to a true header can capture part of it and pass the test, which this
+table does not cover.
+
+Acquisition
+~~~~~~~~~~~
+
+One carrier of dummy frames, starting at a random point of its first frame,
+was run through the lane model until its frame-lock state reached ``LOCK``,
+with a beat in every cycle (1/1) or in every sixth cycle (1/6, six carriers
+sharing a full stream), and with the reset ``HIT_COUNT`` and ``MISS_COUNT``.
+The median counts frames from the first beat. Because lock needs the first
+header to reach ``VERIFY`` and two more hits, the shortest possible time is
+the remainder of the first frame plus two frames, 2.5 frames on average. The
+rows marked off were run with the signal-over-noise test removed from the
+model, for comparison only. Made by ``python3 model/study.py --seed 20241``,
+40 runs a row, seeds 20241 + 1000 x row + run.
+
+==========  =========  =========  ===========  =====================  ======================  =======================
+Es/N0 (dB)  beat rate  THRESHOLD  energy test  median frames to LOCK  locked within 5 frames  locked within 30 frames
+==========  =========  =========  ===========  =====================  ======================  =======================
++4          1/1        15         on           4.0                    26 of 40                40 of 40
++4          1/1        17         on           2.6                    38 of 40                40 of 40
++4          1/1        19         on           2.6                    38 of 40                40 of 40
++4          1/1        21         on           2.6                    34 of 40                40 of 40
++4          1/1        23         on           3.6                    23 of 40                40 of 40
++4          1/6        15         on           2.5                    40 of 40                40 of 40
++4          1/6        17         on           2.5                    40 of 40                40 of 40
++4          1/6        19         on           2.7                    38 of 40                40 of 40
++4          1/6        21         on           2.7                    35 of 40                40 of 40
++4          1/6        23         on           5.2                    18 of 40                40 of 40
++10         1/1        15         on           3.8                    27 of 40                40 of 40
++10         1/1        17         on           2.8                    40 of 40                40 of 40
++10         1/1        19         on           2.4                    40 of 40                40 of 40
++10         1/1        21         on           2.5                    40 of 40                40 of 40
++10         1/1        23         on           2.6                    39 of 40                40 of 40
++10         1/6        15         on           2.7                    40 of 40                40 of 40
++10         1/6        17         on           2.6                    40 of 40                40 of 40
++10         1/6        19         on           2.7                    40 of 40                40 of 40
++10         1/6        21         on           2.5                    40 of 40                40 of 40
++10         1/6        23         on           2.6                    40 of 40                40 of 40
++4          1/1        19         off          2.8                    29 of 40                40 of 40
++4          1/6        19         off          2.8                    32 of 40                40 of 40
++10         1/1        19         off          2.6                    34 of 40                40 of 40
++10         1/6        19         off          2.7                    35 of 40                40 of 40
++4          1/1        15         off          >30                    4 of 40                 20 of 40
++4          1/6        15         off          >30                    6 of 40                 11 of 40
++10         1/1        15         off          28.8                   3 of 40                 22 of 40
++10         1/6        15         off          >30                    8 of 40                 18 of 40
+==========  =========  =========  ===========  =====================  ======================  =======================
+
+Without the test, a false candidate decodes to a random code, 116 of the 128
+codes have a frame length, and the carrier moves to ``VERIFY`` with a wrong
+expected position, where it ignores the true headers for up to 33,282
+symbols. That is what holds acquisition at ``THRESHOLD`` 15 beyond 30 frames
+in half the runs, and what costs a few runs at 19. With the test, the median
+at 17 to 21 is 2.4 to 2.8 frames, close to the shortest possible time. The
+remaining delay at low thresholds comes from a false hit between a true
+candidate's completion and its result, which takes a new sequence number so
+that the true result is discarded. At one beat a cycle that window is at
+least 125 beats of the carrier, and a hit falls in it with a probability of
+4% at 19, 20% at 17 and 64% at 15. At 23 the true SOFs are missed
+instead (30% at +4 dB).
+
+Operating range
+~~~~~~~~~~~~~~~
+
+With the score and the reset settings of this specification, the design
+supports carriers at an Es/N0 of +4 dB or more and a residual frequency
+offset within plus or minus 0.3% of the symbol rate (82 kHz at 27.5 Msym/s).
+In that range the PLS code error rate is under 5e-5 (no error in 20,000
+headers a point), the signal-over-noise test holds back no true header, a
+header is missed with a probability of at most 4.2%, and a carrier of dummy
+frames reaches ``LOCK`` in a median of 2.4 to 2.7 frames.
+
+A locked carrier returns to ``SEARCH`` after three consecutive misses
+(``MISS_COUNT`` 3). At +4 dB that happens at 6.4e-5 of headers, about once
+every 2 s for a 27.5 Msym/s carrier of dummy frames (8,258 frames per
+second), at +5 dB at 6.4e-7 of headers (once every 190 s), and at +6 dB at
+5.8e-9. Below +4 dB the miss probability rises to 13% at +3 dB and 28% at
++2 dB, and below +2 dB the signal-over-noise test starts to hold back true
+headers, so a searching carrier rarely reaches ``VERIFY``. The frequency limit
+comes from the phase reference of b6 and not from the SOF detector, whose
+miss probability is the same at 1% as at 0%. The decoder alone would allow a
+code error rate under 6e-4 from -3 dB within plus or minus 0.2%, and under
+2e-4 from -1 dB within plus or minus 0.25%. Carriers with the lowest QPSK
+code rates, which operate below +4 dB, are not covered.
+
+The reset ``THRESHOLD`` of 19 is the best value for this score. It gives a
+false alarm probability of 1.6e-4 per correlator and beat, a miss probability
+of 1.8e-3 at +6 dB and 4.0e-2 at +4 dB, and acquisition at the shortest
+possible time at both beat rates. A threshold of 17 cuts the miss probability
+at +4 dB to 1.2e-2 and three consecutive misses to 1.7e-6 of headers, with
+the same acquisition time, at the cost of six times more false candidates
+(20% of the decoder's service intervals when every carrier of a lane
+searches). It can be set for carriers that run near +4 dB.
+
 Implementation
 --------------
 
@@ -382,3 +660,232 @@ Every SRAM output goes straight into a flop placed at its pins. Clock gates
 (``plh_clock_gate``, cell ``sg13g2_slgcp_1`` with its test enable on
 ``scan_en``) sit on each carrier's context, on the decoder and estimator, on
 the census engines and on the configuration registers.
+
+Floorplan
+---------
+
+The floorplan is drawn from the synthesis at ``CARRIERS`` = 6 and from the
+placed and routed levels. Utilization is standard-cell plus macro area over
+the lane rectangle. Every size lies on the site grid (0.48 um) or the row
+grid (3.78 um).
+
+Lane outline
+~~~~~~~~~~~~
+
+Synthesis of ``plh_lane`` gave 22,299 cells, 5,181 of them registers, and
+514,356 um2 with the capture buffer. Scan twins and placement repair are
+counted from the placed lane, since both grow the area after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after synthesis
+     - 418,089
+   * - Standard cells after scan swap and placement repair (measured)
+     - 510,436
+   * - Capture buffer (702.83 x 136.97 um)
+     - 96,267
+   * - Total
+     - 606,703
+   * - Lane rectangle at 54%
+     - 1,123,524
+
+The height follows from the top outline below. With 135 rows (510.30 um)
+the width is the rectangle over the height, rounded to the site, 4,587
+sites or 2,201.76 um. The lane is 2,201.76 x 510.30 um (1,123,558 um2), and
+the placed lane measures 54.0%. The clock tree and hold repair raise this to
+55.8% before routing. Rows stop one row short of the north and south edges,
+because the vias of the edge rails would otherwise reach past the lane. The
+capture buffer sits at the north edge of the rows, in the middle, with a
+10 um keep-out.
+
+Top outline
+~~~~~~~~~~~
+
+The die is 3:2. Its height is the south band, four lanes, three plain
+channels and a margin of 4 rows above lane 3. Its width is 1.5 times the
+height on the site grid, and the east strip takes what the west strip, the
+lanes, the lane-to-census channel and the census column leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - South band
+     - 0 to 3,577.92
+     - 0 to 226.80 (60 rows)
+   * - West strip
+     - 0 to 90.24
+     - whole height
+   * - Lane K (K = 0 to 3), R0
+     - 90.24 to 2,292.00
+     - 226.80 + 544.32 K, 510.30 high
+   * - Plain channel above lanes 0 to 2
+     - 90.24 to 2,292.00
+     - 34.02 high (9 rows)
+   * - Lane-to-census channel
+     - 2,292.00 to 2,362.08
+     - whole height, no rows
+   * - Census column
+     - 2,362.08 to 3,146.56
+     - banks 784.48 x 191.34
+   * - East strip
+     - 3,146.56 to 3,577.92 (431.36 wide)
+     - whole height
+   * - Margin above lane 3
+     - 90.24 to 2,292.00
+     - 15.12 high
+
+The die is 226.80 + 4 x 510.30 + 3 x 34.02 + 15.12 = 2,385.18 um high and
+3,577.92 um wide. Census pair K has a 90.72 um logic channel (24 rows)
+centred on lane K on the row grid, bank 2K+1 above it (R0, pins down) and
+bank 2K below it (MX, pins up). A pair is 473.40 um high, so 70.92 um of the
+544.32 um lane pitch stays free between pairs. The census banks keep 5 um
+of keep-out. The top's cells are placed at a target density of 0.40, and
+the report builder's registers get 12 free sites on each side.
+
+Routing room of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes close Metal1 to Metal5 over their whole area, and TopMetal2
+carries power, so signals cross a lane only north to south, on TopMetal1
+between the lane's supply straps. The lane abstract therefore keeps
+TopMetal1 open apart from the straps, which are its supply pins. Every
+signal between the lanes' east edges and the top's logic, and every signal
+between the south edge and the lanes' east pins, passes the lane-to-census
+channel. It holds the lanes' east pins, the trunks of the configuration bus
+that all four lanes share, their read data, and the scan chains that run to
+the south edge. At 35 um this channel overflowed on every placement tried,
+so it is 70.08 um wide and has no rows, which keeps repair buffers out of
+it. The pair channels carry each lane's events and configuration bus east
+with the two engines' logic, and at 60.48 um they overflowed at their east
+ends, so they are 90.72 um high. The report builder joins the event buses
+of all four lanes in a queue of 726 registers and is placed in the east
+strip level with lanes 1 and 2, with its registers spread out. The south
+band and the east strip grew together to keep the die at 3:2.
+
+Every census bank's tied inputs (the bit masks among them) get a tie cell
+of their own before placement. With one shared tie cell the repair strung
+buffer chains across the census column, and those chains were the largest
+single cause of overflow.
+
+These choices were judged at global route, with the layer adjustments of
+the flow (Metal2 0.65, Metal3 0.5, Metal4 to TopMetal1 0.15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow (tracks)
+   * - Lane channel 35 um, pair channel 60.48 um, south band 37.80 um,
+       east strip 178 um, one tie cell, TopMetal1 closed over the lanes
+     - 37,137
+   * - Same with a south band of 113.40 um (east strip 292 um)
+     - 23,272
+   * - Report builder and parser fenced by the host pins
+     - 70,704
+   * - Tie cell for each tied pin
+     - 11,000
+   * - TopMetal1 open over the lanes
+     - 8,666
+   * - South band 189.00 um (east strip 405 um), two placements
+     - 6,035 and 15,234
+   * - Lane-to-census channel without rows, 35 um, two placements
+     - 4,640 and 4,276
+   * - Same channel 70.08 um wide, two placements
+     - 1,603 and 1,783
+   * - Pair channel 75.60 um and report registers spread, two placements
+     - 588 and 812
+   * - South band 226.80 um, pair channel 90.72 um, density 0.40,
+       after the clock tree and repair
+     - 5 to 26
+
+The figures of all rows but the last come from a global route of the placed
+top. The last row is the flow's global-route stage, after the clock tree and
+the repair on global-route parasitics, over the runs of this outline. Its
+remaining overflow is one track on a few gcells at the edges of census
+banks, with no gcell short of tracks, and detailed routing of that database
+ended with no violation.
+
+Lane port budgets
+-----------------
+
+Every lane input is captured in a flop at the pin and every output leaves a
+flop, so a lane port path has one register at each end and crosses the top
+between them. Delays count from the mean clock arrival, so clock insertion
+costs a port only its 5% derate. Of the 8.435 ns left after the setup
+uncertainty, the top needs about 2.4 ns in the worst of the four placements
+(0.45 ns of clock to output and about 1.9 ns of buffered wire over some
+2.3 mm, from the east strip to lane 3), and the lane needs about 0.4 ns for
+an input and 0.6 ns for an output. The budgets give the top the rest, so the
+port registers stay at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Lane ports
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``func``
+     - ``in_``, ``rst_n``, ``cfg_``
+     - 6.5
+     - 6.4
+   * - ``func``
+     - ``hdr_``
+     - 
+     - 7.0
+   * - ``func``
+     - ``scan_``
+     - 7.5
+     - 7.5
+   * - ``shift``
+     - every port
+     - 15.0
+     - 15.0
+
+Minimum delays are 0 ns, so the lane holds its inputs against an arrival at
+the clock edge. The scan ports run straight to the top's own pins, whose
+budget is 10 ns in ``shift``, so the lane's scan budget adds the top's wire
+to them. Drivers are ``sg13g2_buf_4`` and loads 10 fF, as at the top.
+
+Clock
+-----
+
+``clk`` enters at the south-west corner. The top's tree runs north along the
+west strip to the stations and the lanes' clock pins, at the middle of each
+lane's south edge, and east along the south band to the census column and
+the east strip. Each lane has its own tree from its pin, and the top balances
+the lane pins, its own flops and the SRAM clock pins against the insertion
+delay that the lane's timing view gives. The budget is about 1.5 ns inside a
+lane and 1.5 ns from the corner to the lane pins, 3 ns in all against the
+limit of 5.1 ns, with a skew of at most 0.8 ns across both levels at every
+corner, measured flat. Every SRAM clock pin is clocked no later than the flop
+that captures its output.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Grid
+   * - lane
+     - Metal1 to Metal5
+     - Metal1 rails, TopMetal1 straps (the lane's supply pins), Metal5
+       straps over the capture buffer crossing its Metal4 supply pins
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal2 straps over the whole die, fed at their west and east ends
+       and crossing the lanes' TopMetal1 pins; Metal1 rails and TopMetal1
+       straps in the top's own regions; Metal5 straps over the census banks
+
+The drops of the two levels add, so the 3% static IR-drop limit is split as
+2.0% inside a lane and 1.0% in the top's grid. TopMetal2 lines wider than
+5 um keep 5 um apart where they run side by side for over 50 um.

@@ -1,0 +1,92 @@
+Runs
+====
+
+WNS and hold are the worst slack over the slow and fast corners (hold
+worst at fast), in ns, from the flow's own reports: placement parasitics up
+to the tree, global-route parasitics at global route, extracted after
+detailed routing. Area is placed cells and macros. Overflow is in tracks
+after the stage's last global route; DRC is the router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - lane synthesis, ``CARRIERS`` = 8, first RTL
+     - synthesis
+     - not judged
+     - 
+     - 
+     - 
+     - 
+     - 574,789 (25,773 cells)
+   * - lane synthesis, same RTL with ``CARRIERS`` = 6
+     - synthesis
+     - -1.669 (ideal wires, before repair)
+     - -12.7
+     - 
+     - 
+     - 
+     - 541,859 (23,672 cells)
+   * - lane, 8 carriers RTL (previous outline 2,367.36 x 532.98)
+     - placed
+     - +0.242
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 668,839
+   * - lane, 6 carriers by parameter, 2,274.24 x 521.64
+     - final, GDS
+     - +0.120
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - about 660,000
+   * - same, full sign-off
+     - sign-off
+     - +0.101
+     - 0
+     - +0.031
+     - 0
+     - DRC and LVS pass
+     - 
+   * - lane, 6 carriers RTL, 2,201.76 x 510.30, rows inset 3.78
+     - final, GDS, views
+     - +0.167
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 626,601
+   * - same, full sign-off
+     - sign-off
+     - +0.170
+     - 0
+     - +0.013
+     - 0
+     - DRC and LVS pass
+     - 
+   * - top, 3,577.92 x 2,385.18, routed lane views
+     - global route (gate fails)
+     - +0.655
+     - 0
+     - +0.087
+     - 26
+     - not run
+     - 5,987,029
+   * - top, same database routed outside the gate
+     - final, GDS
+     - +0.555
+     - 0
+     - +0.096
+     - 26 (before routing)
+     - 0
+     - 5,987,029
