@@ -39,7 +39,9 @@
     "files": [
       "tb/plh_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/top"
     ],
@@ -57,7 +59,7 @@
       "+test=first_cycle +case=census",
       "+test=first_cycle +case=config",
       "+test=minreset +case=config +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=minreset +case=malformed +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=clean"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,7 +31,9 @@
     "files": [
       "tb/plh_lane_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/lane"
     ],
@@ -48,8 +50,8 @@
       "+test=reset_before_events +case=stronger_wins,burst +events=6",
       "+test=first_cycle +case=stronger_wins",
       "+test=minreset +case=burst +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=race +race=before",
-      "+test=race +race=after"
+      "+test=race",
+      "+test=burst,preempt,restart"
     ]
   },
   "spec": "doc/spec.rst",
