@@ -211,3 +211,91 @@ early: $(plh_lane_DIR)/8_repair.def $(plh_lane_VIEWS) $(plh_top_NETLIST)
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) tests/ci.sh
 .PHONY: ci
+
+# flat netlist of the assembled top, with every lane copy expanded
+plh_top_FLAT := $(plh_top_DIR)/plh_top.flat.v
+$(plh_top_FLAT): $(plh_top_DIR)/final.def $(plh_lane_DIR)/final.def flow/flatten.tcl
+	DESIGN=plh_top NETLISTS="$(plh_lane_DIR)/final.v $(plh_top_DIR)/final.v" FLAT=$@ \
+	LIBERTY="$(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(CORNER).lib" \
+	    yosys -c flow/flatten.tcl > $(plh_top_DIR)/logs/flatten.log 2>&1 || { tail -20 $(plh_top_DIR)/logs/flatten.log; exit 1; }
+
+top-flat: $(plh_top_FLAT)
+.PHONY: top-flat
+
+# every level to GDS and its views, sign-off of the lane and then the top,
+# then the project's own checks; a failure anywhere fails the target, but
+# every step runs so that one pass shows them all
+# Sign-off records the digest of a file only under the project's root, and
+# the top's checks find the lane's run by its GDS digest, so BUILD must lie
+# inside the checkout (the default build link does).
+SIGNOFF_OUT = $(BUILD)/signoff
+CHECKS_OUT = $(BUILD)/checks
+
+signoff:
+	$(MAKE) lane-final lane-views top-final top-flat BUILD=$(BUILD) THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/plh_lane.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_lane || status=1; \
+	signoff run signoff/plh_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_top || status=1; \
+	$(MAKE) -k checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	exit $$status
+.PHONY: signoff
+
+# project checks on the signed-off layouts: flat timing of both levels with
+# sign-off's extracted parasitics, insertion delay and skew, hold buffers,
+# lane outline and channels, TopMetal2 spacing and grid current density
+CHECK_LIBS_slow := $(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(CORNER).lib
+CHECK_LIBS_fast := $(CELL_LIB_FAST) $(PLATFORM_DIR)/lib/$(CENSUS)_$(SRAM_FAST_CORNER).lib \
+    $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_FAST_CORNER).lib
+CHECK_SPEF_slow := $(CORNER).spef
+CHECK_SPEF_fast := $(FAST_CORNER).spef
+MAX_INSERTION_NS := 5.1
+MAX_SKEW_NS := 0.8
+
+# $(call flat_env,mode,corner)
+flat_env = CHECKS_DIR=checks DESIGN=plh_top BLOCK=plh_lane MEMORIES='RM_IHPSG13_*' MODE=$(1) CORNER=$(2) \
+    LIBERTY="$(CHECK_LIBS_$(2))" SDC=constraints/plh_top.$(1).sdc \
+    NETLISTS="$(SIGNOFF_OUT)/plh_lane/layout/final.v $(SIGNOFF_OUT)/plh_top/layout/final.v" \
+    SPEF=$(SIGNOFF_OUT)/plh_top/parasitics/$(CHECK_SPEF_$(2)) BLOCK_SPEF=$(SIGNOFF_OUT)/plh_lane/parasitics/$(CHECK_SPEF_$(2)) \
+    MAX_INSERTION=$(MAX_INSERTION_NS) MAX_SKEW=$(MAX_SKEW_NS)
+
+define flat_rules
+check-flat-$(1)-$(2):
+	@mkdir -p $(CHECKS_OUT)
+	$(call flat_env,$(1),$(2)) REPORT=$(CHECKS_OUT)/flat_$(1)_$(2).rpt \
+	    $(call place_and_route,checks/flat_timing.tcl,$(CHECKS_OUT)/flat_$(1)_$(2).log)
+	@tail -1 $(CHECKS_OUT)/flat_$(1)_$(2).rpt
+check-flat: check-flat-$(1)-$(2)
+.PHONY: check-flat-$(1)-$(2)
+endef
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_rules,$(mode),$(corner)))))
+
+define insertion_rules
+check-insertion-$(1):
+	@mkdir -p $(CHECKS_OUT)
+	$(call flat_env,func,$(1)) REPORT=$(CHECKS_OUT)/insertion_$(1).rpt \
+	    $(call place_and_route,checks/insertion.tcl,$(CHECKS_OUT)/insertion_$(1).log)
+	@tail -1 $(CHECKS_OUT)/insertion_$(1).rpt
+check-insertion: check-insertion-$(1)
+.PHONY: check-insertion-$(1)
+endef
+
+$(foreach corner,slow fast,$(eval $(call insertion_rules,$(corner))))
+
+check-hold-buffers:
+	python3 checks/hold_buffers.py $(plh_lane_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane)
+	python3 checks/hold_buffers.py $(plh_top_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_top)
+
+check-floorplan:
+	python3 checks/floorplan.py --lane $(plh_lane_DIR)/8_repair.def --top $(plh_top_DIR)/final.def \
+	    --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane) $(MACRO_LEFS_plh_top) --utilization 54.0 --tolerance 1.0 --channel 35.0
+
+check-topmetal2:
+	python3 checks/tm2_spacing.py $(plh_top_DIR)/final.def --layer TopMetal2 --wide 5.0 --run 50.0 --spacing 5.0
+
+check-em:
+	$(foreach level,$(LEVELS),python3 checks/em.py $(SIGNOFF_OUT)/$(level)/layout/final.def --tech $(TECH_LEF) \
+	    --current $(SIGNOFF_OUT)/$(level)/ir/VDD.current.csv $(SIGNOFF_OUT)/$(level)/ir/VSS.current.csv$(newline))
+
+checks: check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em
+.PHONY: checks check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em

@@ -1,6 +1,10 @@
 include = "signoff/plh_top.limits.toml"
 design = "design.json"
 
+# the decks read the four lanes' layouts flat with the top, about eight
+# times the lane's area, which runs past their usual time-out
+patience = 2
+
 [vars]
 build = "build"
 

@@ -52,6 +52,10 @@ set top_strap_width 10.0
 set top_strap_spacing 20.0
 set top_strap_pitch 100.0
 set top_strap_offset 20.0
+# TopMetal2 lines wider than 5 um keep 5 um apart, and a band of rows
+# lower than this gets no strap of its own
+set top_strap_clearance 5.0
+set top_strap_band 20.0
 set census_strap_width 2.0
 set census_strap_pitch 16.0
 set census_strap_offset 6.0
@@ -79,7 +83,15 @@ set hold_margin 0.03
 set hold_buffer_percent 10
 
 # routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Over the census banks TopMetal1 is the only upright layer, so it keeps no
+# reserve. Metal2 keeps less than in the lane, because Metal4 is closed at
+# the banks' pin clusters and Metal2 alone reaches them.
+set route_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set route_layers {Metal2 TopMetal1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 5400
+set routed_setup_margin 0.6
+set routed_limit_margin 15
+set routed_max_capacitance 0.26
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
