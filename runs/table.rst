@@ -90,3 +90,92 @@ after the stage's last global route; DRC is the router's count.
      - 26 (before routing)
      - 0
      - 5,987,029
+   * - lane, 5-bit ``cfg_wdata``
+     - final, GDS, views
+     - +0.086
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 624,868
+   * - same, whole sign-off
+     - sign-off (FAIL: mutants, record)
+     - +0.067
+     - 0
+     - +0.038
+     - 0
+     - 0 (deck)
+     - 624,868
+   * - top, previous flow settings
+     - global route (gate stops)
+     - +0.720
+     - 0
+     - +0.040
+     - 18
+     - not run
+     - 
+   * - top, TopMetal1 reserve 0, new grid, Metal2 0.55
+     - final, GDS
+     - +0.034
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 5,983,013
+   * - same, sign-off slack only
+     - sign-off (partial)
+     - -0.487
+     - -0.487
+     - +0.080
+     - 
+     - 
+     - 
+   * - top, routed repair 0.6 ns, 260 fF, 15% slew
+     - final, GDS
+     - +0.612
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 
+   * - same, sign-off slack and electrical
+     - sign-off (partial)
+     - +0.270
+     - 0
+     - +0.105
+     - 
+     - 
+     - 
+   * - same, whole sign-off, first run
+     - stopped after antenna failed (3 nets into lanes)
+     - +0.270
+     - 0
+     - +0.105
+     - 
+     - 
+     - 
+   * - top, antenna repair with the lanes' gate area
+     - final, GDS, flat netlist
+     - +0.612
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 
+   * - same, whole sign-off (DRC extra decks still running when recorded)
+     - all checks but drc, levels, record pass or run; lvs error on the
+       lane's missing digest, passed in a separate lvs run; main DRC decks 0
+     - +0.270
+     - 0
+     - +0.105
+     - 
+     - 
+     - 
+   * - flat, both levels, sign-off parasitics
+     - project check
+     - +0.122 (func slow)
+     - 0
+     - +0.034 (func fast)
+     - 
+     - 
+     - 
