@@ -28,9 +28,9 @@ check() {
     tail -n 25 "$out/$name.log"
 }
 
-# function: lock, design, bench and mutants at each level
-check lane_function signoff run signoff/plh_lane.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff_lane"
-check top_function signoff run signoff/plh_top.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff_top"
+# function: lock, design, bench, coverage and mutants at each level
+check lane_function signoff run signoff/plh_lane.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_lane"
+check top_function signoff run signoff/plh_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_top"
 
 # the lane through placement, with its constraint, macro, supply, floorplan and scan checks
 check lane_flow make BUILD="$build" THREADS="$threads" ci-flow
