@@ -34,3 +34,9 @@ define prove
 	    tools/eqcheck.yaml.in > $(6)/job.yaml
 	cd $(6) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# simulation: poppy in four states from X, with the kit's cell models run
+# without their specify blocks; the testbench's $error gives exit 1
+# $(call simulate,top,sources,include folders,defines,log)
+simulate = poppy sim -nospecify --threads $(THREADS) --top $(1) $(foreach folder,$(3),-I$(folder)) \
+    $(foreach name,$(4),-D$(name)) $(2) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
