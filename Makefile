@@ -297,5 +297,46 @@ check-em:
 	$(foreach level,$(LEVELS),python3 checks/em.py $(SIGNOFF_OUT)/$(level)/layout/final.def --tech $(TECH_LEF) \
 	    --current $(SIGNOFF_OUT)/$(level)/ir/VDD.current.csv $(SIGNOFF_OUT)/$(level)/ir/VSS.current.csv$(newline))
 
-checks: check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em
-.PHONY: checks check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em
+# scan shift through every chain and a four-state reset, on the sign-off
+# netlists with the kit's cell and SRAM models; FUNCTIONAL selects the
+# SRAMs' behavioural model
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS_plh_lane := $(SRAM_DIR)/verilog/$(CAPTURE).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_MODELS_plh_top := $(SRAM_MODELS_plh_lane) $(SRAM_DIR)/verilog/$(CENSUS).v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_NETLISTS_plh_lane = $(SIGNOFF_OUT)/plh_lane/layout/final.v
+SIM_NETLISTS_plh_top = $(SIM_NETLISTS_plh_lane) $(SIGNOFF_OUT)/plh_top/layout/final.v
+SIM_DEFINES_plh_lane := FUNCTIONAL
+SIM_DEFINES_plh_top := FUNCTIONAL LEVEL_TOP
+TRACE_plh_lane = --lane $(SIM_NETLISTS_plh_lane)
+TRACE_plh_top = --lane $(SIM_NETLISTS_plh_lane) --top $(SIGNOFF_OUT)/plh_top/layout/final.v
+
+# a run that ends without the testbench's closing line fails too
+define simulation_rules
+check-scan-$(subst plh_,,$(1)):
+	@mkdir -p $(CHECKS_OUT)/scan_$(1)
+	python3 checks/scan_chains.py $(TRACE_$(1)) --include $(CHECKS_OUT)/scan_$(1)/chains.svh \
+	    --report $(CHECKS_OUT)/scan_$(1)/chains.rpt
+	$(call simulate,scan_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $(SIM_NETLISTS_$(1)) checks/scan_tb.sv,\
+	    $(CHECKS_OUT)/scan_$(1),$(SIM_DEFINES_$(1)),$(CHECKS_OUT)/scan_$(1)/shift.log)
+	@grep -E '^scan_in' $(CHECKS_OUT)/scan_$(1)/shift.log
+	@grep '^all [0-9]* chains pass' $(CHECKS_OUT)/scan_$(1)/shift.log
+
+check-reset-$(subst plh_,,$(1)):
+	@mkdir -p $(CHECKS_OUT)/reset_$(1)
+	$(call simulate,reset_tb,$(CELL_MODELS) $(SRAM_MODELS_$(1)) $(SIM_NETLISTS_$(1)) checks/reset_tb.sv,,\
+	    $(SIM_DEFINES_$(1)),$(CHECKS_OUT)/reset_$(1)/reset.log)
+	@grep -E 'known from|data outputs' $(CHECKS_OUT)/reset_$(1)/reset.log
+	@grep '^all [0-9]* control outputs pass' $(CHECKS_OUT)/reset_$(1)/reset.log
+
+check-scan: check-scan-$(subst plh_,,$(1))
+check-reset: check-reset-$(subst plh_,,$(1))
+.PHONY: check-scan-$(subst plh_,,$(1)) check-reset-$(subst plh_,,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call simulation_rules,$(level))))
+
+checks: check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset
+.PHONY: checks check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
+    check-reset

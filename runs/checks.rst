@@ -35,9 +35,127 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - ``checks/em.py``
      - lane: worst Metal1 8.6%, Via1 to Via4 2.2%, TopVia1 1.6% of the
        technology LEF's DCCURRENTDENSITY; top: see the sign-off summary
+   * - ``check-scan-LEVEL`` (lane, top)
+     - ``checks/scan_chains.py`` and ``checks/scan_tb.sv``
+     - lane 4 chains, top 20 (16 of them through the lanes); every chain
+       gives its pattern back after exactly its traced length
+   * - ``check-reset-LEVEL`` (lane, top)
+     - ``checks/reset_tb.sv``
+     - no control output unknown from the end of the 8-edge reset to edge
+       599; every ready low until edge 520 and high from it
 
-The flat checks were run through make with ``SIGNOFF_OUT`` pointing at
-links to this run's sign-off folders (``so_lane``, ``so_top``).
+The flat checks and the simulations were run through make with
+``SIGNOFF_OUT`` pointing at links to this run's sign-off folders
+(``so_lane``, ``so_top``).
+
+Scan and reset simulations
+--------------------------
+
+Both simulations run the sign-off netlists in four states, without delays,
+with the kit's cell models and the SRAMs' behavioural models. The top's run
+reads the lane netlist for its four lane instances. With 4 threads
+``check-scan-lane`` took 2.0 s, ``check-scan-top`` 3.6 s,
+``check-reset-lane`` 0.6 s and ``check-reset-top`` 1.3 s.
+
+``checks/scan_chains.py`` traces each chain from its ``scan_in`` pin through
+buffers, inverters and each scan flop's ``SCD`` and ``Q`` to a ``scan_out``
+pin. At the top, a chain that enters a lane continues at that lane's
+``scan_out`` of the same index and takes the lane chain's length with it.
+The tracer fails on a chain that stops, forks, loops or ends at another
+index, and on a scan flop that is on no chain. Its lengths go to the
+testbench, which holds ``scan_en`` at 1 and shifts at 25 MHz from an all-X
+state. Each chain is driven with 0011 repeated over the longest chain plus 8
+bits and then a single one among zeros, both offset by the chain's index.
+Every ``scan_out`` must give the pattern back, with no X, exactly its traced
+length later, in each of 3,916 (lane) or 3,964 (top) cycles. ``rst_n`` is
+held high. It has no effect in shift, because every flop's reset pin is
+tied high in both netlists and the reset reaches the flops through their
+``D`` inputs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops each
+     - Result
+   * - lane
+     - ``scan_in[0]`` to ``scan_in[2]``
+     - 1,295
+     - pass
+   * - lane
+     - ``scan_in[3]``
+     - 1,296
+     - pass
+   * - top
+     - ``scan_in[4K]`` to ``scan_in[4K+2]``, through lane K (K = 0 to 3)
+     - 1,295
+     - pass
+   * - top
+     - ``scan_in[4K+3]``, through lane K
+     - 1,296
+     - pass
+   * - top
+     - ``scan_in[16]`` to ``scan_in[18]``, the top's own flops
+     - 530
+     - pass
+   * - top
+     - ``scan_in[19]``, the top's own flops
+     - 531
+     - pass
+
+All 5,181 scan flops of the lane and the top's own 2,121 are on a chain, and
+no top flop sits between the top's pins and a lane chain.
+
+The reset testbench starts from an all-X state with no random
+initialisation, holds ``rst_n`` low at exactly 8 rising edges (the minimum
+reset length) at 115 MHz and then runs edges 0 to 599 in the interface's
+numbering. Every valid is low, ``host_out_ready`` is high, ``scan_en`` is
+low and every data input is 0. Reset edge *n* is the *n*-th edge that
+samples ``rst_n`` low, and an output is judged by the value that an edge
+samples. Every ready and ``host_out_valid`` must be 0 from reset edge 2,
+since the first reset edge clears them, until edge 519, and every ready
+must be 1 from edge 520. The other control outputs must be 0 or 1 from
+edge 0, once the minimum reset has acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Output
+     - Judged from
+     - Known from
+     - Result
+   * - lane
+     - ``hdr_valid``
+     - edge 0
+     - reset edge 3
+     - pass
+   * - lane
+     - ``cfg_rvalid``
+     - edge 0
+     - reset edge 2
+     - pass
+   * - top
+     - ``ch0_ready`` to ``ch3_ready``, ``host_in_ready``
+     - reset edge 2 (0), edge 520 (1)
+     - reset edge 2
+     - pass
+   * - top
+     - ``host_out_valid``
+     - reset edge 2 (0 to edge 519)
+     - reset edge 2
+     - pass
+   * - top
+     - ``host_out_last``
+     - edge 0
+     - reset edge 3
+     - pass
+
+The event fields and read data are not judged, because they are data that
+their valid qualifies. With no traffic, 75 of the lane's 89 data output bits
+and 34 of the top's 52 (``host_out_data`` and ``scan_out``) are still X at
+edge 599.
 
 Failing runs on bad inputs
 --------------------------
@@ -70,10 +188,46 @@ Each script was run once on an input made wrong on purpose, and failed
    * - em.py
      - the lane's VDD currents times 30
      - ``VDD Metal1 ... 2.5930 mA/um, limit 1.0``
+   * - scan_chains.py (``check-scan-lane``)
+     - lane netlist with the ``SCD`` of chain 2's 600th flop
+       (``u_carrier_ctx.stage_prev[15]``) tied low
+     - ``scan_in[2] 599 flops FAIL, after 599 flops net
+       u_carrier_ctx.stage_sym[6] reaches nothing``, ``696 scan flops on no
+       chain``
+   * - scan_tb.sv (``check-scan-top``)
+     - top netlist with the ``SCE`` of chain 17's 200th flop
+       (``u_census5.entry[14]``) tied low
+     - ``chain 17: cycle 530 gave x, expected 0``, ``1 of 20 chains failed
+       after 3964 shift cycles``
+   * - reset_tb.sv (``check-reset-lane``)
+     - lane netlist with the reset input of the gate in front of
+       ``u_esn0.phase[0]`` tied inactive
+     - ``hdr_valid checked from edge 0 to edge 599: FAIL, 592 unknown and 0
+       wrong, first x at edge 8``
+   * - reset_tb.sv (``check-reset-top``)
+     - top netlist with the ``D`` of ``u_station0.ch_ready`` taken from
+       ``u_reset_ctrl.ready_enable``, past its reset gate
+     - ``ch0_ready checked from reset edge 2 to edge 599: FAIL, 2 unknown and
+       0 wrong, first x at reset edge 2``
 
-The inputs and outputs are in ``/var/cache/goosefish/flow3/exp/demo``. The flat-timing and insertion
-failures were run on the top's parasitics from an extraction of my own
-(nominal rules), since the top's sign-off had not yet written its own.
+The flat-timing and insertion failures were run on top parasitics from a
+separate extraction (nominal rules), since the top's sign-off had not yet
+written its own.
+
+Each simulation target was run as
+``make TARGET SIGNOFF_OUT=DIR``, with a folder that holds the changed
+netlist and a link to the other level's.
+
+The tracer and the scan simulation each catch a fault on their own. The
+broken lane netlist, simulated with the good chain lengths, gives
+``scan_in[2] to scan_out[2]: 1295 flops, FAIL (653 bad cycles from cycle
+1295)``. The top's scan-enable fault passes the tracer, which follows only
+the scan data path, and fails in simulation. A lane netlist in which only
+``hdr_valid``'s own flop loses its reset passes, with ``hdr_valid`` known
+from reset edge 4: that flop takes the estimator's reset valid bit, so the
+minimum reset clears it. Every control output of the lane is such a
+one-stage register, so the lane's failing case removes the reset of a state
+flop behind ``hdr_valid`` instead.
 
 Limits of the checks
 --------------------
@@ -87,3 +241,11 @@ Limits of the checks
 * The lane utilization is read from the placed lane (``8_repair.def``), as
   the floorplan derives it; the routed lane is higher with the tree and hold
   buffers.
+* The simulations have no delays. They prove the chains' connections, the
+  scan multiplexers, the clock gates' test enable and the reach of the
+  reset, while shift timing rests on the sign-off's timing in ``shift``.
+* The tracer knows the kit's buffer, delay and inverter cells by name
+  (``sg13g2_buf*``, ``sg13g2_dlygate*``, ``sg13g2_inv*``), and a chain
+  through any other cell is reported as stopped.
+* The reset run holds every data input at 0, so an X on an idle data input
+  is not tried, and it runs one reset from the all-X state only.
