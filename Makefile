@@ -231,11 +231,14 @@ top-flat: $(plh_top_FLAT)
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS_OUT = $(BUILD)/checks
 
+# --record renews runs/signoff.csv from these runs
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) lane-final lane-views top-final top-flat BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/plh_lane.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_lane || status=1; \
-	signoff run signoff/plh_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_top || status=1; \
+	signoff run signoff/plh_lane.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_lane $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/plh_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_top $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 .PHONY: signoff
