@@ -42,10 +42,10 @@
     "plusargs": [
       "+case=workload",
       "+case=back_to_back,burst",
-      "+case=config,low_snr_phase",
+      "+case=config,low_snr_phase,phase_reference",
       "+case=midreset",
       "+case=missed_sof +tag_shift=2",
-      "+case=slots_full,stronger_wins",
+      "+case=slots_full,stronger_wins,slot_order",
       "+test=registers",
       "+test=reset_before_events +case=stronger_wins,burst +events=6",
       "+test=first_cycle +case=stronger_wins",

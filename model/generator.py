@@ -2,7 +2,7 @@ import math
 
 import numpy as np
 
-from plh_model import frame_length, header_bits, pack_beat
+from plh_model import SCRAMBLING_BITS, SOF_BITS, code_bits, frame_length, header_bits, pack_beat
 
 ROOT_HALF = 1 / math.sqrt(2)
 
@@ -12,6 +12,29 @@ def modulate_header(code):
     for index, bit in enumerate(header_bits(code), start=1):
         base = complex(1, 1) if index & 1 else complex(-1, 1)
         symbols[index - 1] = (1 - 2 * bit) * base * ROOT_HALF
+    return symbols
+
+
+def reference_header(code, part, terms, gain, level=80):
+    # The SOF lies a quarter turn from the PLSC, as a large frequency offset would turn it, and
+    # each SOF symbol has a small component across its axis. One part of R is then the sum of
+    # the terms of SOF symbols 2 to 26 and the other is 25, and the peak is 64 gain up to sign.
+    symbols = np.empty(90, dtype=complex)
+    for k in range(1, 27):
+        b = 1 - 2 * SOF_BITS[k]
+        term = 1 if k == 1 else terms[k - 2]
+        small = term * b * (1 + (7 * k) % 5)
+        if part == "i":
+            symbols[k - 1] = complex(small, b * level) if k & 1 else complex(-b * level, small)
+        else:
+            symbols[k - 1] = complex(b * level, small) if k & 1 else complex(-small, b * level)
+    gain_i, gain_q = gain
+    for index, bit in enumerate(code_bits(code), start=1):
+        sign = (1 - 2 * SCRAMBLING_BITS[index]) * (1 - 2 * bit)
+        if index & 1:
+            symbols[25 + index] = complex(sign * gain_i, sign * gain_q)
+        else:
+            symbols[25 + index] = complex(-sign * gain_q, sign * gain_i)
     return symbols
 
 
