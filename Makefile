@@ -222,9 +222,10 @@ $(plh_top_FLAT): $(plh_top_DIR)/final.def $(plh_lane_DIR)/final.def flow/flatten
 top-flat: $(plh_top_FLAT)
 .PHONY: top-flat
 
-# every level to GDS and its views, sign-off of the lane and then the top,
-# then the project's own checks; a failure anywhere fails the target, but
-# every step runs so that one pass shows them all
+# the lane to GDS and its views and its sign-off, then the top to GDS and
+# its flat netlist and its sign-off, then the project's own checks; a
+# failure anywhere fails the target, but every step that can still run does,
+# so that one pass shows them all
 # Sign-off records the digest of a file only under the project's root, and
 # the top's checks find the lane's run by its GDS digest, so BUILD must lie
 # inside the checkout (the default build link does).
@@ -235,9 +236,10 @@ CHECKS_OUT = $(BUILD)/checks
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) lane-final lane-views top-final top-flat BUILD=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) lane-final lane-views BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/plh_lane.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_lane $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) top-final top-flat BUILD=$(BUILD) THREADS=$(THREADS) || exit 1; \
 	signoff run signoff/plh_top.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/plh_top $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status

@@ -113,7 +113,8 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - high
      - R is formed at every expected position from the window, whether or
        not the correlator fires.
-     - ``lane:missed_sof`` with a changed carrier phase
+     - ``lane:missed_sof`` with a changed carrier phase,
+       ``lane:phase_reference``
    * - 13
      - A locked carrier's header could take the slot in service, mixing
        two carriers' symbols in one event and destroying its own capture
@@ -122,7 +123,7 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - A slot in service is never taken. The victim is the searching
        capture with the fewest words written, else the waiting searching
        candidate that completed last; it leaves the queue and is counted.
-     - ``lane:slots_full``
+     - ``lane:slots_full``, ``lane:slot_order``
    * - 14
      - A second hit during a carrier's open capture had no defined outcome,
        so an early false hit could hide the true SOF in every frame.
