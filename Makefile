@@ -342,6 +342,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call simulation_rules,$(level))))
 
-checks: check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset
+# one census bank on the RTL, driven to saturation by back-to-back updates
+# (CENSUS_BANK names the engine's source, so that another copy can be run)
+CENSUS_BANK ?= rtl/plh_census_bank.v
+CENSUS_SOURCES = $(CELL_MODELS) $(SRAM_DIR)/verilog/$(CENSUS).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CENSUS_BANK) rtl/plh_sram_census.v rtl/plh_clock_gate.v tests/census_bank_tb.sv
+
+check-census:
+	@mkdir -p $(CHECKS_OUT)/census
+	$(call simulate,census_bank_tb,$(CENSUS_SOURCES),,FUNCTIONAL,$(CHECKS_OUT)/census/census.log)
+	@grep -E ': (pass|FAIL)|^(updates|reads) ' $(CHECKS_OUT)/census/census.log
+	@grep '^PASS census bank' $(CHECKS_OUT)/census/census.log
+
+checks: check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
+    check-census
 .PHONY: checks check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
-    check-reset
+    check-reset check-census

@@ -74,7 +74,8 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - The entry saturates as a unit, marked by a count of all ones. The
        specification gives the energy scale and the longest safe read
        interval.
-     - ``top:census``
+     - ``make check-census`` (one bank driven to sum and count saturation);
+       ``top:census`` for the entries below saturation
    * - 8
      - A balanced insertion delay of 4 to 5 ns would eat the 4.3 ns host
        budget if port delays counted from the clock source.

@@ -330,8 +330,11 @@ stays clear of saturation at full scale.
 
 Each bank has its own engine, which serialises its requests: an update and a
 host census read (with or without clear) never overlap, and each takes a read
-cycle and a write cycle. An update waiting in the same cycle as a host read
-goes first. A read with clear returns the entry and writes it as 0 in one
+cycle, a cycle for the macro's read data and a write cycle. The engine holds
+one waiting update and takes a new one every fourth cycle at most, which the
+top never approaches, because a bank serves one lane and a lane gives at most
+one header event in 108 cycles. An update waiting in the same cycle as a host
+read goes first. A read with clear returns the entry and writes it as 0 in one
 read-modify-write, so no update is lost.
 
 After every reset the engines write 0 to all 512 entries of every bank. This

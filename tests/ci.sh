@@ -32,6 +32,9 @@ check() {
 check lane_function signoff run signoff/plh_lane.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_lane"
 check top_function signoff run signoff/plh_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_top"
 
+# one census bank on the RTL: saturation, clear and request order
+check census make BUILD="$build" THREADS="$threads" check-census
+
 # the lane through placement, with its constraint, macro, supply, floorplan and scan checks
 check lane_flow make BUILD="$build" THREADS="$threads" ci-flow
 
