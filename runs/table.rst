@@ -179,3 +179,20 @@ after the stage's last global route; DRC is the router's count.
      - 
      - 
      - 
+   * - ``make signoff`` on a clean checkout of a464593
+     - both levels to GDS, whole sign-off, project checks; lane ``OPEN``
+       (mutants 24 of 30, record), top ``OPEN`` (levels, record)
+     - lane +0.067, top +0.270
+     - 0
+     - lane +0.038, top +0.105
+     - 0
+     - 0
+     - lane 528,602, top 288,245 (cells)
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of def61bf
+     - both levels ``SIGNOFF PASS``, every project check passes
+     - lane +0.067, top +0.270
+     - 0
+     - lane +0.038, top +0.105
+     - 0
+     - 0
+     - lane 528,602, top 288,245 (cells)
