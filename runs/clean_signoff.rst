@@ -106,8 +106,24 @@ The project's checks on the same build:
    * - four-state reset
      - lane 2 and top 7 control outputs known and correct after reset
 
-The census bank testbench (``make check-census``) was added after this run
-and is not in its ``checks``.
+Repeat against the record
+-------------------------
+
+``make signoff THREADS=8`` ran again on a fresh clone of commit e367f6e,
+which holds the record, in about 37 minutes, with the lane signed off
+before the top was built on its views. It exited 0::
+
+    SIGNOFF PASS plh_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS plh_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` passed at both levels, every figure above came out the same, and
+the checks, now with the census bank testbench, all passed::
+
+    all 4 chains pass after 3916 shift cycles
+    all 20 chains pass after 3964 shift cycles
+    all 2 control outputs pass, reset of 8 edges and 600 edges after it
+    all 7 control outputs pass, reset of 8 edges and 600 edges after it
+    PASS census bank: 1139995 updates and 24550 reads checked in 4711387 cycles
 
 An earlier clean run of commit a464593, before the lane's new bench cases,
 gave the same layout figures, with the lane ``OPEN`` on its mutants (24 of

@@ -196,3 +196,12 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 528,602, top 288,245 (cells)
+   * - ``make signoff`` on a clean checkout of e367f6e, against the record
+     - both levels ``SIGNOFF PASS`` with ``record``, every project check
+       passes, census bank testbench included
+     - lane +0.067, top +0.270
+     - 0
+     - lane +0.038, top +0.105
+     - 0
+     - 0
+     - lane 528,602, top 288,245 (cells)
