@@ -791,7 +791,8 @@ def top_workload(rng):
 def top_census(rng):
     cycles = 27000
     tags = [0, 5]
-    lane_beats = [lane_traffic(rng, tags, cycles, codes=[0, 0, 0, 0x62, 0x6A]) for _ in range(4)]
+    # the lanes start apart, so that their updates fall in different cycles
+    lane_beats = [lane_traffic(rng, tags, cycles, codes=[0, 0, 0, 0x62, 0x6A], lead=(0, 900)) for _ in range(4)]
     probe = probe_top(lane_beats)
     entries = counted_entries(probe)
     updates = sorted((cycle, key) for key, cycles_ in entries.items() for cycle in cycles_)
@@ -815,6 +816,29 @@ def top_census(rng):
             continue
         used.add(key)
         packets.append((line, census_read(*key, clear=(len(used) % 2 == 0))))
+
+    # A read of another entry of the bank a few lines after an update reaches the engine while the
+    # update waits or is under way, so the read must wait for it. The delay changes from one update of
+    # a bank to the next, to meet each of those cycles.
+    delays = [2, 1, 3, 0, 4, 5]
+    busy = [line for line, _ in packets]
+    met = collections.Counter()
+    for cycle in sorted(set(cycle for cycle, _ in updates)):
+        keys = sorted((met[(key[0], key[1] // 4)], key) for c, key in updates if c == cycle)
+        lane, tag, code = key = keys[0][1]
+        bank = (lane, tag // 4)
+        line = cycle + delays[met[bank] % len(delays)]
+        if any(abs(line - other) < 20 for other in busy):
+            continue
+        quiet_entries = [other for other in entries
+                         if other[:2] == key[:2] and other != key
+                         and all(abs(c - line) > 320 for c in entries[other])]
+        target = quiet_entries[0] if quiet_entries else (lane, tag ^ 1, code)
+        packets.append((line, census_read(*target, clear=(met[bank] % 3 == 2))))
+        busy.append(line)
+        met[bank] += 1
+    require(min(met[(lane, tag // 4)] for lane in range(4) for tag in tags) >= 3,
+            "census: a bank has fewer than three reads beside its updates")
 
     end = last_event(probe) + 400
     line = end
