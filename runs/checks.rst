@@ -1,8 +1,8 @@
 Project checks and their failing runs
 =====================================
 
-``make signoff`` builds both levels to GDS (lane, views, top, flat
-netlist), runs ``signoff run`` on the lane and then the top, each into
+``make signoff`` builds the lane to GDS with its views and signs it off,
+then builds the top to GDS with its flat netlist and signs it off, each into
 ``$(BUILD)/signoff/LEVEL``, and then ``make -k checks``. Every step runs and
 any failure fails the target. The checks read the sign-off runs' own
 netlists (``layout/final.v``), parasitics and drop-analysis currents.
@@ -232,6 +232,10 @@ flop behind ``hdr_valid`` instead.
 Limits of the checks
 --------------------
 
+* No clock-path slew check is run, because the constraints set no
+  transition limit on clock paths. Sign-off's ``electrical`` check holds
+  every pin, the tree's included, to the Liberty limits, and reports the
+  worst clock slew (lane 60.5 ps, top 57.0 ps).
 * Insertion and skew are taken on late arrivals with the SDC's 5% derates;
   the spread of early to late is not counted as skew.
 * em.py takes a segment of a wire that is not in the DEF's supply wires
