@@ -129,3 +129,19 @@ An earlier clean run of commit a464593, before the lane's new bench cases,
 gave the same layout figures, with the lane ``OPEN`` on its mutants (24 of
 30) and on the missing record, and the top ``OPEN`` on ``levels`` and its
 record.
+
+Top testbench cases
+-------------------
+
+Commit 883fe39 added three top testbench cases (a restart by one score step
+at offset 1, eight searching candidates filling every capture slot of each
+lane, census reads one to three cycles after an update). ``make signoff
+THREADS=8`` on a fresh clone of it exited 0 in about 33 minutes::
+
+    SIGNOFF PASS plh_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS plh_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top now catches 29 of 30 mutants and 20 of 20 in control logic (90% and
+95% before); every other figure is unchanged. The survivor is a census
+SRAM's read enable held high during a write, whose read data the engine
+never loads.

@@ -205,3 +205,12 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 528,602, top 288,245 (cells)
+   * - ``make signoff`` on a clean checkout of 883fe39 (top testbench cases)
+     - both levels ``SIGNOFF PASS`` with ``record``, every project check
+       passes; top mutants 29 of 30
+     - lane +0.067, top +0.270
+     - 0
+     - lane +0.038, top +0.105
+     - 0
+     - 0
+     - lane 528,602, top 288,245 (cells)
