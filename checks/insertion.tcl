@@ -12,8 +12,10 @@ proc arrival {pin} {
 # sinks: every flop clock pin, and the clock pins of the SRAMs
 set groups {}
 set srams {}
+# a session linked from Liberty alone knows no macros, so the memories are
+# told apart by their cell name
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[string match $::env(MEMORIES) [get_property [$pin instance] ref_name]]} continue
     set name [get_full_name $pin]
     set group [expr {[regexp {^(u_lane\d+)/} $name -> lane] ? $lane : "top"}]
     set times [arrival $pin]
