@@ -287,6 +287,40 @@ endef
 
 $(foreach corner,slow fast,$(eval $(call insertion_rules,$(corner))))
 
+# worst paths on record: each level alone as sign-off times it, and both
+# flat; setup at the slow corner in func, hold at the fast corner in func and
+# shift, one session each, then the summary table
+PATHS_OUT = $(CHECKS_OUT)/paths
+
+# $(call level_paths_env,level,mode,corner)
+level_paths_env = DESIGN=$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(if $(filter slow,$(3)),$($(1)_LIBERTY),$($(1)_LIBERTY_FAST))" \
+    SDC=constraints/$(1).$(2).sdc NETLISTS=$(SIGNOFF_OUT)/$(1)/layout/final.v \
+    SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(CHECK_SPEF_$(3))
+paths_env_lane = $(call level_paths_env,plh_lane,$(1),$(2))
+paths_env_top = $(call level_paths_env,plh_top,$(1),$(2))
+paths_env_flat = $(call flat_env,$(1),$(2))
+
+# $(call paths_rules,scope,mode,corner,path delay)
+define paths_rules
+check-paths-$(1)-$(2)-$(3):
+	@mkdir -p $(PATHS_OUT)
+	@rm -f $(PATHS_OUT)/$(1)_$(2)_$(3).rpt $(PATHS_OUT)/worst_paths.rst
+	$(call paths_env_$(1),$(2),$(3)) SECTION=$(1)_$(2)_$(3) PATH_DELAY=$(4) \
+	    REPORT=$(PATHS_OUT)/$(1)_$(2)_$(3).rpt \
+	    $(call place_and_route,checks/worst_paths.tcl,$(PATHS_OUT)/$(1)_$(2)_$(3).log)
+PATHS_REPORTS += $(PATHS_OUT)/$(1)_$(2)_$(3).rpt
+check-paths-sections: check-paths-$(1)-$(2)-$(3)
+.PHONY: check-paths-$(1)-$(2)-$(3)
+endef
+
+$(foreach scope,lane top flat,$(eval $(call paths_rules,$(scope),func,slow,max))\
+    $(eval $(call paths_rules,$(scope),func,fast,min))$(eval $(call paths_rules,$(scope),shift,fast,min)))
+
+check-paths: check-paths-sections
+	python3 checks/worst_paths.py --memories 'RM_IHPSG13_*' --block plh_lane --out $(PATHS_OUT)/worst_paths.rst \
+	    $(PATHS_REPORTS)
+.PHONY: check-paths-sections
+
 check-hold-buffers:
 	python3 checks/hold_buffers.py $(plh_lane_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane)
 	python3 checks/hold_buffers.py $(plh_top_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_top)
@@ -354,7 +388,7 @@ check-census:
 	@grep -E ': (pass|FAIL)|^(updates|reads) ' $(CHECKS_OUT)/census/census.log
 	@grep '^PASS census bank' $(CHECKS_OUT)/census/census.log
 
-checks: check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
+checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
     check-census
-.PHONY: checks check-flat check-insertion check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
+.PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
     check-reset check-census
