@@ -45,7 +45,8 @@ def read_section(report):
         raise ParseError(f"{report}: missing")
     with open(report) as file:
         lines = file.read().splitlines()
-    header = re.fullmatch(r"section (\w+): (\w+), mode (\w+), corner (\w+), path delay (max|min)", lines[0] if lines else "")
+    header = re.fullmatch(r"section (\w+): (\w+), mode (\w+), corner (\w+), path delay (max|min)",
+                          lines[0] if lines else "")
     if not header:
         raise ParseError(f"{report}: no section header")
     section = dict(zip(("name", "design", "mode", "corner", "delay"), header.groups()))
@@ -165,6 +166,8 @@ def analyse(path, check, memories, block):
             raise ParseError(f"path to {path['end']}: {row.text!r} inside the data path")
         delay = row.get("Time") - previous
         previous = row.get("Time")
+        if abs(delay - row.get("Delay")) > 0.002:
+            raise ParseError(f"path to {path['end']}: {row.pin} takes {row.get('Delay')} ns, not the step of its time")
         if row.get("Fanout") is not None:
             cells += delay
             if row.cell == "in":
@@ -273,7 +276,8 @@ def main():
             section["results"].sort(key=lambda result: result["slack"])
             section["results"] = section["results"][:5]
             if abs(section["results"][0]["slack"] - section["worst"]) > TOLERANCE:
-                raise ParseError(f"{report}: worst path {section['results'][0]['slack']} is not the worst slack {section['worst']}")
+                raise ParseError(f"{report}: worst path {section['results'][0]['slack']} "
+                                 f"is not the worst slack {section['worst']}")
             section["scope"] = section["name"].split("_")[0]
             sections.append(section)
     except (ParseError, TypeError, ValueError, IndexError) as error:
@@ -307,7 +311,8 @@ def main():
           [12, 6, 6, 6, 7, 25, 25, 13])
 
     for section in sections:
-        heading = f"{SCOPES[section['scope']].capitalize()}, {section['check']} in {section['mode']} at the {section['corner']} corner"
+        heading = (f"{SCOPES[section['scope']].capitalize()}, {section['check']} in {section['mode']} "
+                   f"at the {section['corner']} corner")
         lines += [heading, "-" * len(heading), ""]
         rows = []
         for result in section["results"]:
@@ -322,7 +327,8 @@ def main():
     with open(args.out, "w") as file:
         file.write("\n".join(lines))
 
-    negative = [(section["name"], result) for section in sections for result in section["results"] if result["slack"] < 0]
+    negative = [(section["name"], result) for section in sections for result in section["results"]
+                if result["slack"] < 0]
     for name, result in negative:
         print(f"FAIL {name}: {result['start']} to {result['end']} slack {result['slack']:.3f} ns")
     for section in sections:

@@ -21,7 +21,8 @@ if {[info exists ::env(BLOCK)]} {
 # section header, units and the five worst endpoints
 set report $::env(REPORT)
 set file [open $report w]
-puts $file "section $::env(SECTION): $::env(DESIGN), mode $::env(MODE), corner $::env(CORNER), path delay $::env(PATH_DELAY)"
+puts $file "section $::env(SECTION): $::env(DESIGN), mode $::env(MODE), corner $::env(CORNER),\
+    path delay $::env(PATH_DELAY)"
 close $file
 report_units >> $report
 report_checks -path_delay $::env(PATH_DELAY) -group_path_count 5 -format full_clock_expanded \
