@@ -21,6 +21,13 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - ``checks/insertion.tcl``, report ``$(BUILD)/checks/insertion_CORNER.rpt``
      - slow 3.190 ns, skew 0.420 ns; fast 1.304 ns, skew 0.220 ns, over
        22,877 flop and SRAM clock pins
+   * - ``check-paths`` (sections ``check-paths-SCOPE-MODE-CORNER``: lane,
+       top, flat)
+     - ``checks/worst_paths.tcl``, then ``checks/worst_paths.py`` for
+       ``$(BUILD)/checks/paths/worst_paths.rst``
+     - five worst paths a section, on the build of commit 883fe39; setup
+       lane +0.067, top +0.269, flat +0.122; hold lane +0.037, top +0.070,
+       flat +0.034 ns (see ``worst_paths.rst``)
    * - ``check-hold-buffers``
      - ``checks/hold_buffers.py``
      - lane 0.42%, top 5.52% of standard-cell area
@@ -175,6 +182,18 @@ Each script was run once on an input made wrong on purpose, and failed
    * - insertion.tcl
      - top SDC with 2.5 ns of clock source latency
      - ``all sinks 22877: insertion 5.672 ns (limit 5.1), skew 0.447 ns``, error
+   * - worst_paths.tcl (``check-paths``)
+     - ``SIGNOFF_OUT`` at links to the sign-off folders without the lane's
+       fast parasitics
+     - ``cannot read .../plh_lane/parasitics/fast_1p32V_m40C.spef``,
+       ``check-paths-lane-func-fast`` stops with an error
+   * - worst_paths.py (``check-paths``)
+     - lane ``func`` SDC with the scan input delay raised from 7.5 to 7.6 ns
+     - ``FAIL lane_func_slow: scan_in[3] to
+       u_hdr_out.hdr_signal[2]$_DFFE_PP_/SCD slack -0.033 ns``, exit 1
+   * - worst_paths.py
+     - lane setup report with the line of ``input85/X`` deleted
+     - ``rebuffer226/A takes 0.0 ns, not the step of its time``, exit 1
    * - hold_buffers.py
      - top DEF with every repair buffer renamed as a hold buffer
      - ``5819 hold buffers ... 17.50%``, FAIL
@@ -218,6 +237,10 @@ Each simulation target was run as
 ``make TARGET SIGNOFF_OUT=DIR``, with a folder that holds the changed
 netlist and a link to the other level's.
 
+The ``check-paths`` failures ran ``make check-paths`` with its own
+``CHECKS_OUT``, and the SDC change ran from a scratch checkout. The deleted line was
+tried by running ``checks/worst_paths.py`` alone on copies of the reports.
+
 The tracer and the scan simulation each catch a fault on their own. The
 broken lane netlist, simulated with the good chain lengths, gives
 ``scan_in[2] to scan_out[2]: 1295 flops, FAIL (653 bad cycles from cycle
@@ -248,6 +271,10 @@ Limits of the checks
 * The simulations have no delays. They prove the chains' connections, the
   scan multiplexers, the clock gates' test enable and the reach of the
   reset, while shift timing rests on the sign-off's timing in ``shift``.
+* ``check-paths`` lists one path to each of the five worst endpoints of a
+  section. It counts hold at an output port from the reference register's
+  late clock arrival, which is stricter than sign-off's count from the
+  early arrival (``worst_paths.rst``, Output hold against sign-off).
 * The tracer knows the kit's buffer, delay and inverter cells by name
   (``sg13g2_buf*``, ``sg13g2_dlygate*``, ``sg13g2_inv*``), and a chain
   through any other cell is reported as stopped.
