@@ -392,3 +392,25 @@ checks: check-flat check-insertion check-paths check-hold-buffers check-floorpla
     check-census
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
     check-reset check-census
+
+# tables of doc/integration.rst from a signed-off build, which TABLES_FROM
+# names as the document cites it; make checks times only the slow and fast
+# corners, so the typical insertion is measured here
+CHECK_LIBS_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(CENSUS)_typ_1p20V_25C.lib \
+    $(SRAM_DIR)/lib/$(CAPTURE)_typ_1p20V_25C.lib
+CHECK_SPEF_typical := typ_1p20V_25C.spef
+TABLES_FROM ?=
+
+integration-tables:
+	@test -n "$(TABLES_FROM)" || { echo "TABLES_FROM must name the build the tables come from"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)
+	$(call flat_env,func,typical) REPORT=$(CHECKS_OUT)/insertion_typical.rpt \
+	    $(call place_and_route,checks/insertion.tcl,$(CHECKS_OUT)/insertion_typical.log)
+	$(foreach corner,slow typical fast,$(call flat_env,func,$(corner)) REPORT=$(CHECKS_OUT)/ports_$(corner).rpt \
+	    $(call place_and_route,checks/port_timing.tcl,$(CHECKS_OUT)/ports_$(corner).log)$(newline))
+	python3 checks/integration_tables.py doc/integration.rst --source "$(TABLES_FROM)" --def $(plh_top_DIR)/final.def \
+	    --insertion $(foreach corner,slow typical fast,$(CHECKS_OUT)/insertion_$(corner).rpt) \
+	    --ports $(foreach corner,slow typical fast,$(CHECKS_OUT)/ports_$(corner).rpt) \
+	    --flat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_OUT)/flat_$(mode)_$(corner).rpt)) \
+	    --chains $(CHECKS_OUT)/scan_plh_top/chains.rpt
+.PHONY: integration-tables
