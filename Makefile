@@ -414,3 +414,136 @@ integration-tables:
 	    --flat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_OUT)/flat_$(mode)_$(corner).rpt)) \
 	    --chains $(CHECKS_OUT)/scan_plh_top/chains.rpt
 .PHONY: integration-tables
+
+# hand-off to chip integration: the views of both levels, written from the
+# final databases one corner a session, each read back in a session of its
+# own; the clock report and the top's Liberty against flat timing use the
+# hand-off's own parasitics
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff.work
+HANDOFF_LANE = $(HANDOFF)/plh_lane
+HANDOFF_TOP = $(HANDOFF)/plh_top
+ROLES := slow typical fast
+MODES := func shift
+
+# libraries at a corner: each level with its blocks as cells, and flat
+handoff_libs_plh_lane = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(LIB_CORNER_$(1)).lib \
+    $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_CORNER_$(1)).lib
+handoff_libs_plh_top = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(LIB_CORNER_$(1)).lib \
+    $(PLATFORM_DIR)/lib/$(CENSUS)_$(SRAM_CORNER_$(1)).lib $(HANDOFF_LANE)/plh_lane_$(LIB_CORNER_$(1)).lib
+handoff_libs_flat = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(LIB_CORNER_$(1)).lib \
+    $(PLATFORM_DIR)/lib/$(CENSUS)_$(SRAM_CORNER_$(1)).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_CORNER_$(1)).lib
+HANDOFF_LEFS_plh_lane = $(plh_lane_LEFS)
+HANDOFF_LEFS_plh_top = $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(CENSUS).lef $(HANDOFF_LANE)/plh_lane.lef
+HANDOFF_LEFS_flat = $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/$(CENSUS).lef $(SRAM_DIR)/lef/$(CAPTURE).lef
+
+# $(call handoff_env,level,corner role)
+handoff_env = DESIGN=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(HANDOFF_LEFS_$(1))" \
+    LIBERTY="$(call handoff_libs_$(1),$(2))" STAGE_IN=$($(1)_DIR)/final.def
+
+# The lane's abstract and Liberty are its views for the top, and its GDS and
+# netlists are those of the final stages; the rest is written here.
+handoff-views: lane-final lane-views top-final top-flat
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF)/clock $(HANDOFF)/readback $(HANDOFF_WORK)
+	cp $(plh_lane_DIR)/final.gds $(HANDOFF_LANE)/plh_lane.gds
+	cp $(plh_lane_DIR)/final.v $(HANDOFF_LANE)/plh_lane.v
+	cp $(plh_lane_VIEWS) $(HANDOFF_LANE)
+	$(foreach role,$(ROLES),$(call handoff_env,plh_lane,$(role)) SDC=$(plh_lane_SDC) OUT=$(HANDOFF_LANE) \
+	    WORK=$(HANDOFF_WORK) CORNER=$(LIB_CORNER_$(role)) \
+	    $(call place_and_route,flow/handoff.tcl,$(plh_lane_DIR)/logs/handoff_$(role).log)$(newline))
+	cp $(plh_top_DIR)/final.gds $(HANDOFF_TOP)/plh_top.gds
+	cp $(plh_top_DIR)/final.v $(HANDOFF_TOP)/plh_top.v
+	cp $(plh_top_FLAT) $(HANDOFF_TOP)/plh_top.flat.v
+	$(foreach role,$(ROLES),$(call handoff_env,plh_top,$(role)) SDC=$(plh_top_SDC) OUT=$(HANDOFF_TOP) \
+	    WORK=$(HANDOFF_WORK) CORNER=$(LIB_CORNER_$(role)) MODEL=1 $(if $(filter slow,$(role)),ABSTRACT=1) \
+	    $(call place_and_route,flow/handoff.tcl,$(plh_top_DIR)/logs/handoff_$(role).log)$(newline))
+	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(call handoff_env,$(level),slow) \
+	    SDC=constraints/$(level).$(mode).sdc OUT=$(HANDOFF)/$(level)/$(level).$(mode).sdc \
+	    $(call place_and_route,flow/handoff_sdc.tcl,$($(level)_DIR)/logs/handoff_$(mode)_sdc.log)$(newline)))
+
+# clock insertion and skew from flat timing on the hand-off's netlists and
+# parasitics, in the form of the project's own check
+handoff_flat_env = CHECKS_DIR=checks DESIGN=plh_top BLOCK=plh_lane MEMORIES='RM_IHPSG13_*' MODE=func CORNER=$(1) \
+    LIBERTY="$(call handoff_libs_flat,$(1))" SDC=constraints/plh_top.func.sdc \
+    NETLISTS="$(HANDOFF_LANE)/plh_lane.v $(HANDOFF_TOP)/plh_top.v" \
+    SPEF=$(HANDOFF_TOP)/plh_top_$(LIB_CORNER_$(1)).spef BLOCK_SPEF=$(HANDOFF_LANE)/plh_lane_$(LIB_CORNER_$(1)).spef
+
+handoff-clock:
+	$(foreach corner,slow fast,$(call handoff_flat_env,$(corner)) MAX_INSERTION=$(MAX_INSERTION_NS) \
+	    MAX_SKEW=$(MAX_SKEW_NS) REPORT=$(HANDOFF)/clock/insertion_$(corner).rpt \
+	    $(call place_and_route,checks/insertion.tcl,$(HANDOFF_WORK)/insertion_$(corner).log)$(newline))
+	@tail -qn1 $(HANDOFF)/clock/insertion_slow.rpt $(HANDOFF)/clock/insertion_fast.rpt
+
+# the top's Liberty model and flat timing, each at the slow corner with the
+# same constraints, set side by side at every port
+handoff-ports:
+	SIDE=liberty DESIGN=plh_top LIBERTY="$(CELL_LIB) $(HANDOFF_TOP)/plh_top_$(CORNER).lib" \
+	    TOP_NETLIST=$(HANDOFF_TOP)/plh_top.v WORK=$(HANDOFF_WORK) SDC=$(plh_top_SDC) OUT=$(HANDOFF_WORK)/ports_liberty.tsv \
+	    $(call place_and_route,checks/readback_liberty.tcl,$(HANDOFF_WORK)/ports_liberty.log)
+	SIDE=flat $(call handoff_flat_env,slow) OUT=$(HANDOFF_WORK)/ports_flat.tsv \
+	    $(call place_and_route,checks/readback_liberty.tcl,$(HANDOFF_WORK)/ports_flat.log)
+	python3 checks/readback_ports.py --spec doc/interface.rst --design plh_top --corner $(CORNER) \
+	    --liberty $(HANDOFF_WORK)/ports_liberty.tsv --flat $(HANDOFF_WORK)/ports_flat.tsv --report $(HANDOFF)/liberty_vs_flat.rpt
+
+# $(call readback,view,kind,design,lefs,liberty,netlists,more settings)
+readback_log = $(HANDOFF)/readback/$(subst /,.,$(1)).log
+define readback
+	( KIND=$(2) DESIGN=$(3) LEFS="$(4)" LIBERTY="$(5)" NETLISTS="$(6)" VIEW=$(HANDOFF)/$(1) $(7) \
+	    $(call place_and_route,checks/readback.tcl,$(call readback_log,$(1))) ) > /dev/null || true
+	python3 checks/readback.py $(1) $(call readback_log,$(1)) $(HANDOFF)/readback/readback.rpt > /dev/null || true
+
+endef
+
+define readback_gds
+	klayout -zz -r checks/readback_gds.py -rd gds=$(HANDOFF)/$(1) -rd top=$(2) -rd expect="$(3)" \
+	    > $(call readback_log,$(1)) 2>&1 || true
+	python3 checks/readback.py $(1) $(call readback_log,$(1)) $(HANDOFF)/readback/readback.rpt > /dev/null || true
+
+endef
+
+# every view is read back even after a failure, then the report decides
+handoff-readback:
+	@mkdir -p $(HANDOFF)/readback
+	@rm -f $(HANDOFF)/readback/*
+	$(call readback_gds,plh_lane/plh_lane.gds,plh_lane,$(CAPTURE)=1)
+	$(call readback,plh_lane/plh_lane.lef,lef,plh_lane,$(TECH_LEF))
+	$(foreach role,$(ROLES),$(call readback,plh_lane/plh_lane_$(LIB_CORNER_$(role)).lib,liberty,plh_lane,,,,\
+	    LIBRARY=plh_lane_$(LIB_CORNER_$(role))))
+	$(call readback,plh_lane/plh_lane.v,netlist,plh_lane,$(HANDOFF_LEFS_plh_lane),\
+	    $(call handoff_libs_plh_lane,slow),$(HANDOFF_LANE)/plh_lane.v)
+	$(foreach role,$(ROLES),$(call readback,plh_lane/plh_lane_$(LIB_CORNER_$(role)).spef,spef,plh_lane,\
+	    $(HANDOFF_LEFS_plh_lane),$(call handoff_libs_plh_lane,$(role)),$(HANDOFF_LANE)/plh_lane.v))
+	$(foreach mode,$(MODES),$(call readback,plh_lane/plh_lane.$(mode).sdc,sdc,plh_lane,$(HANDOFF_LEFS_plh_lane),\
+	    $(call handoff_libs_plh_lane,slow),$(HANDOFF_LANE)/plh_lane.v))
+	$(call readback_gds,plh_top/plh_top.gds,plh_top,plh_lane=4 $(CENSUS)=8)
+	$(call readback,plh_top/plh_top.lef,lef,plh_top,$(TECH_LEF))
+	$(foreach role,$(ROLES),$(call readback,plh_top/plh_top_$(LIB_CORNER_$(role)).lib,liberty,plh_top,,,,\
+	    LIBRARY=plh_top_$(LIB_CORNER_$(role))))
+	$(call readback,plh_top/plh_top.flat.v,netlist,plh_top,$(HANDOFF_LEFS_flat),\
+	    $(call handoff_libs_flat,slow),$(HANDOFF_TOP)/plh_top.flat.v)
+	$(call readback,plh_top/plh_top.v,netlist,plh_top,$(HANDOFF_LEFS_flat),\
+	    $(call handoff_libs_flat,slow),$(HANDOFF_LANE)/plh_lane.v $(HANDOFF_TOP)/plh_top.v)
+	$(foreach role,$(ROLES),$(call readback,plh_top/plh_top_$(LIB_CORNER_$(role)).spef,spef,plh_top,\
+	    $(HANDOFF_LEFS_plh_top),$(call handoff_libs_plh_top,$(role)),$(HANDOFF_TOP)/plh_top.v))
+	$(foreach mode,$(MODES),$(call readback,plh_top/plh_top.$(mode).sdc,sdc,plh_top,$(HANDOFF_LEFS_plh_top),\
+	    $(call handoff_libs_plh_top,slow),$(HANDOFF_TOP)/plh_top.v))
+	@cat $(HANDOFF)/readback/readback.rpt
+	@! grep -q '^FAIL' $(HANDOFF)/readback/readback.rpt
+
+# each file with its size and digest, and the commit it was built from
+handoff-manifest:
+	{ echo "# generated by make handoff-manifest: path, bytes, sha256"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  changes=$$(git status --porcelain); \
+	  if [ -z "$$changes" ]; then echo "tree clean"; else echo "tree modified"; echo "$$changes" | sed 's/^/# /'; fi; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | \
+	  while read -r path; do echo "$$path $$(stat -c %s $$path) $$(sha256sum < $$path | cut -d' ' -f1)"; done; \
+	} > $(HANDOFF_WORK)/MANIFEST
+	mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF)/MANIFEST
+
+handoff:
+	$(MAKE) handoff-views BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF=$(HANDOFF)
+	$(MAKE) handoff-clock handoff-ports handoff-readback BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF=$(HANDOFF)
+	$(MAKE) handoff-manifest BUILD=$(BUILD) HANDOFF=$(HANDOFF)
+.PHONY: handoff handoff-views handoff-clock handoff-ports handoff-readback handoff-manifest
