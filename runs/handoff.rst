@@ -210,11 +210,14 @@ failed when the Liberty side lacked 161 ports.
 Top Liberty against flat timing
 -------------------------------
 
-Both sides read ``constraints/plh_top.func.sdc`` at the slow corner as
-before the tree, so that every port delay counts from the clock edge at pin
-``clk``. The model is the one instance of a wrapper with the top's ports;
-flat timing reads both final netlists with the hand-off SPEF. Each figure is
-taken from slack in the same way on both sides. Lines of
+The groups are the rows of the top's port table in ``doc/interface.rst``,
+with K written out. The top has no configuration ports, since configuration
+arrives in host packets. Both sides read ``constraints/plh_top.func.sdc`` at
+the slow corner as before the tree, so that every port delay counts from the
+clock edge at pin ``clk``. The model is the one instance of a wrapper with
+the top's ports, and flat timing reads both final netlists with the
+hand-off SPEF. Each figure is taken from slack in the same way on both
+sides. Lines of
 ``liberty_vs_flat.rpt`` (ns, Liberty minus flat):
 
 ::
