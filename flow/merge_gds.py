@@ -43,5 +43,14 @@ missing = [cell.name for cell in layout.each_cell()
 if missing:
     fail("no layout for %d cells, such as %s" % (len(missing), ", ".join(missing[:5])))
 
+# A cell of both memories' files (a delay dummy) is replaced twice, and the
+# children of its first copy are left behind as cells of their own.
+orphans = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top_cell.cell_index()]
+for index in orphans:
+    print("dropped orphan cell %s" % layout.cell_name(index), flush=True)
+    layout.prune_cell(index, -1)
+if len(layout.top_cells()) != 1:
+    fail("more than one top cell: %s" % ", ".join(cell.name for cell in layout.top_cells()))
+
 layout.write(out)
 print("wrote %s with %d cells" % (out, layout.cells()), flush=True)
