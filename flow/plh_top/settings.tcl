@@ -48,13 +48,16 @@ set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 37.8
-set top_strap_width 10.0
-set top_strap_spacing 20.0
-set top_strap_pitch 100.0
-set top_strap_offset 20.0
-# TopMetal2 lines wider than 5 um keep 5 um apart, and a band of rows
-# lower than this gets no strap of its own
+# TopMetal2 pairs, a whole number to the lane pitch, each fitting the
+# channel between two lanes with room to both lane edges
+set top_strap_width 6.0
+set top_strap_spacing 6.0
+set top_strap_pairs_per_lane 6
+set top_strap_edge_clearance 5.0
+# lines wider than 5 um keep 5 um apart (the kit's TM2.bR), and a band of
+# rows lower than top_strap_band gets no strap of its own
 set top_strap_clearance 5.0
+set top_strap_min_width 4.0
 set top_strap_band 20.0
 set census_strap_width 2.0
 set census_strap_pitch 16.0
