@@ -889,6 +889,40 @@ Power
        and crossing the lanes' TopMetal1 pins; Metal1 rails and TopMetal1
        straps in the top's own regions; Metal5 straps over the census banks
 
+The top's TopMetal2 straps come in pairs, VDD below VSS, 6 um wide and 6 um
+apart. The pairs repeat every 90.72 um, a sixth of the lane pitch of
+544.32 um, and one pair is centred in each 34.02 um channel between two
+lanes, 8.01 um from both lane edges. The census bank pairs repeat at the
+lane pitch as well, so every strap lies wholly inside a lane or census bank,
+or wholly between them, at least 5 um from every block edge, and each of its
+crossings with a block's TopMetal1 straps carries a whole via. Every lane
+sees the same crossings, with VDD at 67.71, 158.43, 249.15, 339.87 and
+430.59 um above its south edge and VSS 12 um above each. Each census bank
+carries two pairs and each bank pair channel one. The rows above bank 7 get
+two straps of their own, clear of the north edges of bank 7 and lane 3.
+
+The west and east ends of the straps, at x = 0 and x = 3,577.92 um, are the
+top's supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Centre y (um)
+     - Width (um)
+   * - VDD
+     - 22.35 + 90.72 k, k = 0 to 25
+     - 6
+   * - VSS
+     - 34.35 + 90.72 k, k = 0 to 25
+     - 6
+   * - VSS
+     - 2,361.78
+     - 6
+   * - VDD
+     - 2,377.23
+     - 4
+
 The drops of the two levels add, so the 3% static IR-drop limit is split as
 2.0% inside a lane and 1.0% in the top's grid. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for over 50 um.
