@@ -37,40 +37,44 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 # the top is fed at the west and east ends of its TopMetal2 straps
 [power]
 sources.VDD = [
-    ["TopMetal2", 5.00, 53.78], ["TopMetal2", 3572.92, 53.78], ["TopMetal2", 5.00, 153.78],
-    ["TopMetal2", 3572.92, 153.78], ["TopMetal2", 5.00, 253.78], ["TopMetal2", 3572.92, 253.78],
-    ["TopMetal2", 5.00, 353.78], ["TopMetal2", 3572.92, 353.78], ["TopMetal2", 5.00, 453.78],
-    ["TopMetal2", 3572.92, 453.78], ["TopMetal2", 5.00, 553.78], ["TopMetal2", 3572.92, 553.78],
-    ["TopMetal2", 5.00, 653.78], ["TopMetal2", 3572.92, 653.78], ["TopMetal2", 5.00, 753.78],
-    ["TopMetal2", 3572.92, 753.78], ["TopMetal2", 5.00, 853.78], ["TopMetal2", 3572.92, 853.78],
-    ["TopMetal2", 5.00, 953.78], ["TopMetal2", 3572.92, 953.78], ["TopMetal2", 5.00, 1053.78],
-    ["TopMetal2", 3572.92, 1053.78], ["TopMetal2", 5.00, 1153.78], ["TopMetal2", 3572.92, 1153.78],
-    ["TopMetal2", 5.00, 1253.78], ["TopMetal2", 3572.92, 1253.78], ["TopMetal2", 5.00, 1353.78],
-    ["TopMetal2", 3572.92, 1353.78], ["TopMetal2", 5.00, 1453.78], ["TopMetal2", 3572.92, 1453.78],
-    ["TopMetal2", 5.00, 1553.78], ["TopMetal2", 3572.92, 1553.78], ["TopMetal2", 5.00, 1653.78],
-    ["TopMetal2", 3572.92, 1653.78], ["TopMetal2", 5.00, 1753.78], ["TopMetal2", 3572.92, 1753.78],
-    ["TopMetal2", 5.00, 1853.78], ["TopMetal2", 3572.92, 1853.78], ["TopMetal2", 5.00, 1953.78],
-    ["TopMetal2", 3572.92, 1953.78], ["TopMetal2", 5.00, 2053.78], ["TopMetal2", 3572.92, 2053.78],
-    ["TopMetal2", 5.00, 2153.78], ["TopMetal2", 3572.92, 2153.78], ["TopMetal2", 5.00, 2253.78],
-    ["TopMetal2", 3572.92, 2253.78], ["TopMetal2", 5.00, 2353.78], ["TopMetal2", 3572.92, 2353.78]
+    ["TopMetal2", 5.00, 22.35], ["TopMetal2", 3572.92, 22.35], ["TopMetal2", 5.00, 113.07],
+    ["TopMetal2", 3572.92, 113.07], ["TopMetal2", 5.00, 203.79], ["TopMetal2", 3572.92, 203.79],
+    ["TopMetal2", 5.00, 294.51], ["TopMetal2", 3572.92, 294.51], ["TopMetal2", 5.00, 385.23],
+    ["TopMetal2", 3572.92, 385.23], ["TopMetal2", 5.00, 475.95], ["TopMetal2", 3572.92, 475.95],
+    ["TopMetal2", 5.00, 566.67], ["TopMetal2", 3572.92, 566.67], ["TopMetal2", 5.00, 657.39],
+    ["TopMetal2", 3572.92, 657.39], ["TopMetal2", 5.00, 748.11], ["TopMetal2", 3572.92, 748.11],
+    ["TopMetal2", 5.00, 838.83], ["TopMetal2", 3572.92, 838.83], ["TopMetal2", 5.00, 929.55],
+    ["TopMetal2", 3572.92, 929.55], ["TopMetal2", 5.00, 1020.27], ["TopMetal2", 3572.92, 1020.27],
+    ["TopMetal2", 5.00, 1110.99], ["TopMetal2", 3572.92, 1110.99], ["TopMetal2", 5.00, 1201.71],
+    ["TopMetal2", 3572.92, 1201.71], ["TopMetal2", 5.00, 1292.43], ["TopMetal2", 3572.92, 1292.43],
+    ["TopMetal2", 5.00, 1383.15], ["TopMetal2", 3572.92, 1383.15], ["TopMetal2", 5.00, 1473.87],
+    ["TopMetal2", 3572.92, 1473.87], ["TopMetal2", 5.00, 1564.59], ["TopMetal2", 3572.92, 1564.59],
+    ["TopMetal2", 5.00, 1655.31], ["TopMetal2", 3572.92, 1655.31], ["TopMetal2", 5.00, 1746.03],
+    ["TopMetal2", 3572.92, 1746.03], ["TopMetal2", 5.00, 1836.75], ["TopMetal2", 3572.92, 1836.75],
+    ["TopMetal2", 5.00, 1927.47], ["TopMetal2", 3572.92, 1927.47], ["TopMetal2", 5.00, 2018.19],
+    ["TopMetal2", 3572.92, 2018.19], ["TopMetal2", 5.00, 2108.91], ["TopMetal2", 3572.92, 2108.91],
+    ["TopMetal2", 5.00, 2199.63], ["TopMetal2", 3572.92, 2199.63], ["TopMetal2", 5.00, 2290.35],
+    ["TopMetal2", 3572.92, 2290.35], ["TopMetal2", 5.00, 2377.23], ["TopMetal2", 3572.92, 2377.23]
 ]
 sources.VSS = [
-    ["TopMetal2", 5.00, 23.78], ["TopMetal2", 3572.92, 23.78], ["TopMetal2", 5.00, 123.78],
-    ["TopMetal2", 3572.92, 123.78], ["TopMetal2", 5.00, 223.78], ["TopMetal2", 3572.92, 223.78],
-    ["TopMetal2", 5.00, 323.78], ["TopMetal2", 3572.92, 323.78], ["TopMetal2", 5.00, 423.78],
-    ["TopMetal2", 3572.92, 423.78], ["TopMetal2", 5.00, 523.78], ["TopMetal2", 3572.92, 523.78],
-    ["TopMetal2", 5.00, 623.78], ["TopMetal2", 3572.92, 623.78], ["TopMetal2", 5.00, 723.78],
-    ["TopMetal2", 3572.92, 723.78], ["TopMetal2", 5.00, 823.78], ["TopMetal2", 3572.92, 823.78],
-    ["TopMetal2", 5.00, 923.78], ["TopMetal2", 3572.92, 923.78], ["TopMetal2", 5.00, 1023.78],
-    ["TopMetal2", 3572.92, 1023.78], ["TopMetal2", 5.00, 1123.78], ["TopMetal2", 3572.92, 1123.78],
-    ["TopMetal2", 5.00, 1223.78], ["TopMetal2", 3572.92, 1223.78], ["TopMetal2", 5.00, 1323.78],
-    ["TopMetal2", 3572.92, 1323.78], ["TopMetal2", 5.00, 1423.78], ["TopMetal2", 3572.92, 1423.78],
-    ["TopMetal2", 5.00, 1523.78], ["TopMetal2", 3572.92, 1523.78], ["TopMetal2", 5.00, 1623.78],
-    ["TopMetal2", 3572.92, 1623.78], ["TopMetal2", 5.00, 1723.78], ["TopMetal2", 3572.92, 1723.78],
-    ["TopMetal2", 5.00, 1823.78], ["TopMetal2", 3572.92, 1823.78], ["TopMetal2", 5.00, 1923.78],
-    ["TopMetal2", 3572.92, 1923.78], ["TopMetal2", 5.00, 2023.78], ["TopMetal2", 3572.92, 2023.78],
-    ["TopMetal2", 5.00, 2123.78], ["TopMetal2", 3572.92, 2123.78], ["TopMetal2", 5.00, 2223.78],
-    ["TopMetal2", 3572.92, 2223.78], ["TopMetal2", 5.00, 2323.78], ["TopMetal2", 3572.92, 2323.78]
+    ["TopMetal2", 5.00, 34.35], ["TopMetal2", 3572.92, 34.35], ["TopMetal2", 5.00, 125.07],
+    ["TopMetal2", 3572.92, 125.07], ["TopMetal2", 5.00, 215.79], ["TopMetal2", 3572.92, 215.79],
+    ["TopMetal2", 5.00, 306.51], ["TopMetal2", 3572.92, 306.51], ["TopMetal2", 5.00, 397.23],
+    ["TopMetal2", 3572.92, 397.23], ["TopMetal2", 5.00, 487.95], ["TopMetal2", 3572.92, 487.95],
+    ["TopMetal2", 5.00, 578.67], ["TopMetal2", 3572.92, 578.67], ["TopMetal2", 5.00, 669.39],
+    ["TopMetal2", 3572.92, 669.39], ["TopMetal2", 5.00, 760.11], ["TopMetal2", 3572.92, 760.11],
+    ["TopMetal2", 5.00, 850.83], ["TopMetal2", 3572.92, 850.83], ["TopMetal2", 5.00, 941.55],
+    ["TopMetal2", 3572.92, 941.55], ["TopMetal2", 5.00, 1032.27], ["TopMetal2", 3572.92, 1032.27],
+    ["TopMetal2", 5.00, 1122.99], ["TopMetal2", 3572.92, 1122.99], ["TopMetal2", 5.00, 1213.71],
+    ["TopMetal2", 3572.92, 1213.71], ["TopMetal2", 5.00, 1304.43], ["TopMetal2", 3572.92, 1304.43],
+    ["TopMetal2", 5.00, 1395.15], ["TopMetal2", 3572.92, 1395.15], ["TopMetal2", 5.00, 1485.87],
+    ["TopMetal2", 3572.92, 1485.87], ["TopMetal2", 5.00, 1576.59], ["TopMetal2", 3572.92, 1576.59],
+    ["TopMetal2", 5.00, 1667.31], ["TopMetal2", 3572.92, 1667.31], ["TopMetal2", 5.00, 1758.03],
+    ["TopMetal2", 3572.92, 1758.03], ["TopMetal2", 5.00, 1848.75], ["TopMetal2", 3572.92, 1848.75],
+    ["TopMetal2", 5.00, 1939.47], ["TopMetal2", 3572.92, 1939.47], ["TopMetal2", 5.00, 2030.19],
+    ["TopMetal2", 3572.92, 2030.19], ["TopMetal2", 5.00, 2120.91], ["TopMetal2", 3572.92, 2120.91],
+    ["TopMetal2", 5.00, 2211.63], ["TopMetal2", 3572.92, 2211.63], ["TopMetal2", 5.00, 2302.35],
+    ["TopMetal2", 3572.92, 2302.35], ["TopMetal2", 5.00, 2361.78], ["TopMetal2", 3572.92, 2361.78]
 ]
 
 [files]
