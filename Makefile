@@ -81,16 +81,17 @@ $$($(1)_NETLIST): $$($(1)_DIR)/synth.stamp
 $(subst plh_,,$(1))-synth: $$($(1)_NETLIST)
 endef
 
-# $(call stage,level,name,number,input)
+# $(call stage,level,name,number,input[,plan]); a stage given the plan reads
+# its layout margins from it
 define stage_rules
 $$($(1)_DIR)/$(3)_$(2).stamp: $$(call script,$(1),$(2)) flow/common.tcl flow/$(1)/settings.tcl $$($(1)_SDC) \
-        doc/interface.rst $(4) $$($(1)_LEFS) $$($(1)_LIBERTY) $$($(1)_LIBERTY_FAST) FORCE
+        doc/interface.rst $(5) $(4) $$($(1)_LEFS) $$($(1)_LIBERTY) $$($(1)_LIBERTY_FAST) FORCE
 	$$(call stamp,$$(PNR_VERSION) $$(value place_and_route))
 
 $$($(1)_DIR)/$(3)_$(2).def: $$($(1)_DIR)/$(3)_$(2).stamp
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	DESIGN=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$$($(1)_LEFS)" LIBERTY="$$($(1)_LIBERTY)" \
-	LIBERTY_FAST="$$($(1)_LIBERTY_FAST)" NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) SPEC=doc/interface.rst STAGE_IN=$(4) STAGE_OUT=$$@ \
+	LIBERTY_FAST="$$($(1)_LIBERTY_FAST)" NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) SPEC=doc/interface.rst $(if $(5),PLAN=$(5)) STAGE_IN=$(4) STAGE_OUT=$$@ \
 	STAGE_NETLIST=$$(@:.def=.v) REPORTS=$$($(1)_DIR)/reports \
 	$$(call place_and_route,$$(call script,$(1),$(2)),$$($(1)_DIR)/logs/$(3)_$(2).log)
 
@@ -111,12 +112,13 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),repair,8,$$($(level
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,9,$$($(level)_DIR)/8_repair.def)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),global_route,10,$$($(level)_DIR)/9_cts.def)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,11,$$($(level)_DIR)/10_global_route.def)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,12,$$($(level)_DIR)/11_route.def)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,12,$$($(level)_DIR)/11_route.def,doc/spec.rst)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,13,$$($(level)_DIR)/12_eco.def)))
 
 # final layout: DEF and netlist of the last stage, and the GDS with the
 # kit's cells and memories merged in by KLayout
 define final_rules
-$$($(1)_DIR)/final.def: $$($(1)_DIR)/12_final.def
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/13_final.def
 	cp $$< $$@
 	cp $$(<:.def=.v) $$(@:.def=.v)
 

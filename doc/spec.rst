@@ -856,6 +856,43 @@ the clock edge. The scan ports run straight to the top's own pins, whose
 budget is 10 ns in ``shift``, so the lane's scan budget adds the top's wire
 to them. Drivers are ``sg13g2_buf_4`` and loads 10 fF, as at the top.
 
+Layout margins
+--------------
+
+Once routed, each level is repaired on an extraction of its routed wires
+for slew and load, and for setup and hold at the slow and fast corners. The
+repair aims at these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - ``plh_lane``
+     - 0.05
+     - 0.05
+   * - ``plh_top``
+     - 0.6
+     - 0.13
+
+The flow extracts with the kit's nominal rules, while sign-off times the
+slow corner on its maximum wires, with about 12% more capacitance. The
+long nets between the host parser in the south band and the report builder
+in the east strip lost about 0.5 ns of setup to that difference, so the top
+keeps 0.6 ns in hand. The lane's wires are short, and its setup slack at
+sign-off has stayed within 0.02 ns of the flow's.
+
+Sign-off times hold at the fast corner on the minimum wires. The lane's
+thinnest hold there is 0.038 ns, 0.012 ns under the flow's, on scan inputs
+that are held against an arrival at the clock edge. Their setup leaves no
+room for a delay cell, so the lane's margin is the 0.05 ns that the flow
+already gives them, and any path that falls below it is padded. The top's
+scan hops between the report builder and the census engines run over long
+wires and lose about 0.02 ns at sign-off, and flat timing adds the skew
+between the levels to the paths that cross a lane boundary, so the top
+keeps 0.13 ns.
+
 Clock
 -----
 

@@ -52,5 +52,16 @@ set route_layers {Metal2 Metal5}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
 
+# post-route repair; sign-off's slow corner loads each net about 12% more
+# than the flow's extraction, so the repair keeps loads under 260 fF of the
+# cells' 300 fF. The lane passes sign-off's slew, load and antenna checks
+# without a margin, so its repair keeps none.
+set eco_rounds 8
+set eco_max_capacitance 0.26
+set eco_limit_margin 0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 0
+set antenna_gate_blocks {}
+
 # views
 set open_layers {TopMetal1}

@@ -93,8 +93,14 @@ set route_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set route_layers {Metal2 TopMetal1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 5400
-set routed_setup_margin 0.6
-set routed_limit_margin 15
-set routed_max_capacitance 0.26
+
+# post-route repair; sign-off's slow corner loads each net about 12% more
+# than the flow's extraction, so the repair keeps loads under 260 fF of the
+# cells' 300 fF, and 15% of each slew and load limit in hand. The lanes'
+# inputs get their gate area on every layer.
+set eco_rounds 8
+set eco_max_capacitance 0.26
+set eco_limit_margin 15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+set antenna_gate_blocks [list $lane_master]
