@@ -286,7 +286,7 @@ Pass 2 reads the slot again and remodulates it with the decoded code bits and
 * ``hdr_noise = min(4095, floor(N / 2^21))``.
 
 One unit is 512 squared input steps summed over the header's 64 symbols, so a
-header at full scale (|g| = 127 sqrt 2) gives a signal energy of 4,032.
+header at full scale (``|g| = 127 sqrt 2``) gives a signal energy of 4,032.
 
 The slot is freed once pass 2 has read it. The event carries the slot's
 carrier, code, timestamp, offset, state and expected flag, with
