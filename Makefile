@@ -119,12 +119,15 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,13,$$($(level
 # kit's cells and memories merged in by KLayout
 define final_rules
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/13_final.def
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 	cp $$(<:.def=.v) $$(@:.def=.v)
 
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def flow/merge_gds.py $$($(1)_LEFS) $$(MACRO_GDS_$(1))
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/final.def flow/merge_gds.py $$($(1)_LEFS) $$(MACRO_GDS_$(1)) FORCE
+	$$(call stamp,$$(shell klayout -v))
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.stamp
 	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$$($(1)_LEFS)" -rd def=$$< -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(MACRO_GDS_$(1))" \
+	    -rd lefs="$$($(1)_LEFS)" -rd def=$$($(1)_DIR)/final.def -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(MACRO_GDS_$(1))" \
 	    -rd top=$(1) -rd out=$$@ > $$($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
 
 $(subst plh_,,$(1))-final: $$($(1)_DIR)/final.def $$($(1)_DIR)/final.gds
@@ -216,7 +219,10 @@ ci:
 
 # flat netlist of the assembled top, with every lane copy expanded
 plh_top_FLAT := $(plh_top_DIR)/plh_top.flat.v
-$(plh_top_FLAT): $(plh_top_DIR)/final.def $(plh_lane_DIR)/final.def flow/flatten.tcl
+$(plh_top_DIR)/flat.stamp: $(plh_top_DIR)/final.def $(plh_lane_DIR)/final.def flow/flatten.tcl FORCE
+	$(call stamp,$(shell yosys -V))
+
+$(plh_top_FLAT): $(plh_top_DIR)/flat.stamp
 	DESIGN=plh_top NETLISTS="$(plh_lane_DIR)/final.v $(plh_top_DIR)/final.v" FLAT=$@ \
 	LIBERTY="$(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(CORNER).lib" \
 	    yosys -c flow/flatten.tcl > $(plh_top_DIR)/logs/flatten.log 2>&1 || { tail -20 $(plh_top_DIR)/logs/flatten.log; exit 1; }
