@@ -340,6 +340,61 @@ read-modify-write, so no update is lost.
 After every reset the engines write 0 to all 512 entries of every bank. This
 takes until edge 519, and every ``ready`` port is first high at edge 520.
 
+Census memory pins
+~~~~~~~~~~~~~~~~~~
+
+Each bank is a ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind the wrapper
+``plh_sram_census``, which holds the bit mask at all ones and the BIST port
+off, and drives ``A_REN`` as the complement of ``A_WEN``. The enables take
+only these three combinations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A_MEN``
+     - ``A_WEN``
+     - ``A_REN``
+     - Operation
+   * - 0
+     - 0
+     - 1
+     - none
+   * - 1
+     - 0
+     - 1
+     - read of the entry at ``A_ADDR``, on ``A_DOUT`` after the edge
+   * - 1
+     - 1
+     - 0
+     - write of ``A_DIN`` to the entry at ``A_ADDR``
+
+So the read enable is never high while the write enable is, and the macro's
+write-through is never used.
+
+With edges counted as in the interface document, the accesses at the rising
+edges of ``A_CLK`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Accesses
+   * - first three edges at which ``rst_n`` is sampled low
+     - an access under way may still complete
+   * - from the fourth such edge to edge 7
+     - none
+   * - 8 + *n*, for *n* from 0 to 511
+     - write of 0 to entry *n* (the clear)
+   * - 520 on
+     - a read at edge *m* is followed by no access at *m* + 1, and at
+       *m* + 2 by a write to the same entry or by no access; no other
+       write occurs
+
+At edge *m* + 1 the engine's register takes the entry from ``A_DOUT``. An
+update writes the updated entry at *m* + 2 and a host census read with clear
+writes 0, while a host census read without clear writes nothing. The top
+testbench checks both tables at the pins of all eight banks.
+
 Reset
 ~~~~~
 
