@@ -164,3 +164,44 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        pin has its own tie cell. The plain channels between lanes stay at
        34.02 um, within the requirement of 35 um.
      - top global route in the run table; the floorplan check of the flow
+   * - 18
+     - The top's TopMetal2 strap pairs stood on a fixed 100 um pitch from
+       the die edge, so three straps straddled a lane or census bank edge
+       and 80 of their crossings with the blocks' TopMetal1 supply pins had
+       no via.
+     - medium
+     - The strap pairs are placed from the lane and bank outlines, found
+       in the database, every 90.72 um (a sixth of the lane pitch), each
+       wholly inside a block or wholly between blocks. Any via that the
+       grid generator cannot make stops the grid stage.
+     - the grid stage's failed-via stop; sign-off's drop and DRC checks;
+       ``make check-em``, ``make check-topmetal2``
+       (``runs/top_power_grid.rst``)
+   * - 19
+     - A census memory's read enable held high during a write changed
+       nothing that any test saw, since the engine never loads read data
+       in a write cycle.
+     - low
+     - The specification states the pin rule of the census memory wrapper
+       (Census memory pins), and the design keeps it unchanged.
+     - a checker bound to every census macro in the top bench, run in
+       every top case (``top:census``, ``top:malformed`` and the rest)
+   * - 20
+     - The lane had no repair on its routed wires, and the top's sat
+       inside its routing script in a command outside OpenROAD's own, so a
+       late fix meant rerouting.
+     - medium
+     - A post-route repair stage (``12_eco``) at both levels, on extracted
+       routed wires, with setup and hold margins taken from the
+       specification's Layout margins table, incremental routing and
+       antenna repair, and a report of its own.
+     - ``build/LEVEL/reports/eco.rpt``; sign-off's slack and electrical
+       checks (``runs/eco_stage.rst``)
+   * - 21
+     - The run records gave worst slacks but no paths, so the thinnest
+       margins could not be located from the records.
+     - low
+     - ``make check-paths`` records the five worst setup and hold paths
+       of each level and of the flat timing with what limits each, and
+       fails on a negative slack.
+     - ``make checks`` (``runs/worst_paths.rst``)
