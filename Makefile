@@ -396,10 +396,37 @@ check-census:
 	@grep -E ': (pass|FAIL)|^(updates|reads) ' $(CHECKS_OUT)/census/census.log
 	@grep '^PASS census bank' $(CHECKS_OUT)/census/census.log
 
+# the census memory pin rule, checked at every census macro by a checker
+# bound into the top testbench's design; sign-off's own bench may not reach
+# inside the design, so this check runs apart from it (CENSUS_WRAPPER names
+# the wrapper's source, so that a faulty copy can be run)
+CENSUS_WRAPPER ?= rtl/plh_sram_census.v
+CENSUS_PIN_SOURCES = $(CELL_MODELS) $(SRAM_MODELS_plh_top) \
+    $(filter-out rtl/plh_sram_census.v,$(call rtl_files,plh_top)) $(CENSUS_WRAPPER) tb/plh_top_tb.sv tests/census_pins.sv
+CENSUS_PIN_RUNS := census malformed workload reset_traffic
+CENSUS_PIN_ARGS_census := +case=census
+CENSUS_PIN_ARGS_malformed := +case=malformed
+CENSUS_PIN_ARGS_workload := +case=workload
+CENSUS_PIN_ARGS_reset_traffic := +test=reset_traffic +case=census +reset_line=20000
+
+define census_pin_rules
+check-census-pins-$(1):
+	@mkdir -p $(CHECKS_OUT)/census_pins
+	$(call simulate,plh_top_tb,$(CENSUS_PIN_SOURCES) $(CENSUS_PIN_ARGS_$(1)),tb,FUNCTIONAL,$(CHECKS_OUT)/census_pins/$(1).log)
+	@test "$$$$(grep -c '^census pin check on' $(CHECKS_OUT)/census_pins/$(1).log)" -eq 8 || \
+	    { echo "$(1): the pin check is not bound to all 8 census memories"; exit 1; }
+	@tail -1 $(CHECKS_OUT)/census_pins/$(1).log | grep -q '^BENCH PASS' || { tail -5 $(CHECKS_OUT)/census_pins/$(1).log; exit 1; }
+	@echo "$(1): 8 census memories keep the pin rule, BENCH PASS"
+check-census-pins: check-census-pins-$(1)
+.PHONY: check-census-pins-$(1)
+endef
+
+$(foreach run,$(CENSUS_PIN_RUNS),$(eval $(call census_pin_rules,$(run))))
+
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
-    check-census
+    check-census check-census-pins
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
-    check-reset check-census
+    check-reset check-census check-census-pins
 
 # tables of doc/integration.rst from a signed-off build, which TABLES_FROM
 # names as the document cites it; make checks times only the slow and fast

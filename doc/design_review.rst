@@ -184,8 +184,9 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - low
      - The specification states the pin rule of the census memory wrapper
        (Census memory pins), and the design keeps it unchanged.
-     - a checker bound to every census macro in the top bench, run in
-       every top case (``top:census``, ``top:malformed`` and the rest)
+     - a checker bound to every census macro while the top testbench runs
+       ``top:census``, ``top:malformed``, ``top:workload`` and a reset in
+       traffic (``make check-census-pins``)
    * - 20
      - The lane had no repair on its routed wires, and the top's sat
        inside its routing script in a command outside OpenROAD's own, so a

@@ -392,8 +392,11 @@ edges of ``A_CLK`` are:
 
 At edge *m* + 1 the engine's register takes the entry from ``A_DOUT``. An
 update writes the updated entry at *m* + 2 and a host census read with clear
-writes 0, while a host census read without clear writes nothing. The top
-testbench checks both tables at the pins of all eight banks.
+writes 0, while a host census read without clear writes nothing. A checker
+bound to each of the eight macros checks both tables while the top testbench
+runs its census, malformed, workload and reset-in-traffic cases
+(``make check-census-pins``). The bench that sign-off runs may not reach
+inside the design, so it leaves the checker out.
 
 Reset
 ~~~~~

@@ -51,6 +51,13 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - no control output unknown from the end of the 8-edge reset to edge
        599; every ready low until edge 520 and high from it
 
+   * - ``check-census-pins-RUN`` (census, malformed, workload,
+       reset_traffic)
+     - ``tests/census_pins.sv``, bound to every census macro of the top
+       testbench's RTL design
+     - all eight macros keep the pin rule in all four runs, each ending in
+       ``BENCH PASS``
+
 The flat checks and the simulations were run through make with
 ``SIGNOFF_OUT`` pointing at links to this run's sign-off folders
 (``so_lane``, ``so_top``).
@@ -228,6 +235,13 @@ Each script was run once on an input made wrong on purpose, and failed
        ``u_reset_ctrl.ready_enable``, past its reset gate
      - ``ch0_ready checked from reset edge 2 to edge 599: FAIL, 2 unknown and
        0 wrong, first x at reset edge 2``
+
+   * - census_pins.sv (``check-census-pins-census``)
+     - ``CENSUS_WRAPPER`` at a copy of the census memory wrapper with
+       ``A_REN`` tied high, the mutant that sign-off's bench cannot see
+     - ``census memory plh_top_tb.dut.u_census0.u_sram.u_sram.u_pin_check
+       at edge 8: read enable high during a write (men 1 wen 1 ren 1 addr
+       0)``, 4,182 such errors, exit 1
 
 The flat-timing and insertion failures were run on top parasitics from a
 separate extraction (nominal rules), since the top's sign-off had not yet

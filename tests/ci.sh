@@ -35,6 +35,9 @@ check top_function signoff run signoff/plh_top.toml --only lock,design,bench,cov
 # one census bank on the RTL: saturation, clear and request order
 check census make BUILD="$build" THREADS="$threads" check-census
 
+# the census memory pin rule at every census macro, in the top testbench's cases
+check census_pins make BUILD="$build" THREADS="$threads" check-census-pins
+
 # the lane through placement, with its constraint, macro, supply, floorplan and scan checks
 check lane_flow make BUILD="$build" THREADS="$threads" ci-flow
 
