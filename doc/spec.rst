@@ -931,14 +931,16 @@ repair aims at these slacks:
      - 0.05
      - 0.05
    * - ``plh_top``
-     - 0.6
-     - 0.13
+     - 0.8
+     - 0.14
 
 The flow extracts with the kit's nominal rules, while sign-off times the
-slow corner on its maximum wires, with about 12% more capacitance. The
-long nets between the host parser in the south band and the report builder
-in the east strip lost about 0.5 ns of setup to that difference, so the top
-keeps 0.6 ns in hand. The lane's wires are short, and its setup slack at
+slow corner on its maximum wires, with 12% more capacitance. The long nets
+from the census engines and the host parser to the report builder in the
+east strip lose about 0.5 ns of setup to that difference: with 0.6 ns the
+flow read +0.697 ns and sign-off +0.218 ns, on a path from census bank 2 to
+the report builder. The top keeps 0.8 ns in hand, which sign-off reads as
++0.415 ns. The lane's wires are short, and its setup slack at
 sign-off has stayed within 0.02 ns of the flow's.
 
 Sign-off times hold at the fast corner on the minimum wires. The lane's
@@ -947,9 +949,10 @@ that are held against an arrival at the clock edge. Their setup leaves no
 room for a delay cell, so the lane's margin is the 0.05 ns that the flow
 already gives them, and any path that falls below it is padded. The top's
 scan hops between the report builder and the census engines run over long
-wires and lose about 0.02 ns at sign-off, and flat timing adds the skew
-between the levels to the paths that cross a lane boundary, so the top
-keeps 0.13 ns.
+wires and lose up to 0.03 ns at sign-off (+0.130 ns in the flow against
++0.102 ns with a margin of 0.13 ns), and flat timing adds the skew between
+the levels to the paths that cross a lane boundary, so the top keeps
+0.14 ns.
 
 Clock
 -----
