@@ -582,3 +582,23 @@ handoff:
 	$(MAKE) handoff-clock handoff-ports handoff-readback BUILD=$(BUILD) THREADS=$(THREADS) HANDOFF=$(HANDOFF)
 	$(MAKE) handoff-manifest BUILD=$(BUILD) HANDOFF=$(HANDOFF)
 .PHONY: handoff handoff-views handoff-clock handoff-ports handoff-readback handoff-manifest
+
+# pictures of the routed levels for the documents, drawn from the final
+# DEF at a resolution in um a pixel
+PICTURE_plh_lane := doc/pictures/plh_lane.png
+PICTURE_plh_top := doc/pictures/layout.png
+PICTURE_RESOLUTION_plh_lane := 2
+PICTURE_RESOLUTION_plh_top := 4
+
+define picture_rules
+picture-$(subst plh_,,$(1)): $$($(1)_DIR)/final.def
+	@mkdir -p $$($(1)_DIR)/logs
+	QT_QPA_PLATFORM=offscreen LEFS="$$($(1)_LEFS)" DEF=$$< OUT=$$(PICTURE_$(1)) RESOLUTION=$$(PICTURE_RESOLUTION_$(1)) \
+	    openroad -no_init -no_splash -exit checks/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1 || \
+	    { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
+pictures: picture-$(subst plh_,,$(1))
+.PHONY: picture-$(subst plh_,,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+.PHONY: pictures
