@@ -214,3 +214,39 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 528,602, top 288,245 (cells)
+   * - top grid from the block outlines (pdn to final on the lane of
+       883fe39), ``--only levels,ir``, ``slack``, ``drc``
+     - top signed off in part; 0 crossings without a via
+     - top +0.471
+     - 0
+     - top +0.047
+     - 0
+     - 0
+     - top 0.149% drop
+   * - post-route repair stage, margins 0.6 and 0.13 ns, previous grid
+     - lane ``SIGNOFF PASS``; top ``slack``, ``electrical``, ``drc`` pass
+     - lane +0.067, top +0.365
+     - 0
+     - lane +0.038, top +0.121
+     - 0
+     - 0
+     - top hold buffers 5.81%
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of fad4861
+       (new grid, repair stage, margins 0.6 and 0.13 ns)
+     - both levels ``SIGNOFF PASS``, every project check passes
+     - lane +0.067, top +0.218
+     - 0
+     - lane +0.038, top +0.102
+     - 0
+     - 0
+     - top hold buffers 5.72%
+   * - ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff`` on a clean
+       checkout of 03ba9ff (release 1.0, top margins 0.8 and 0.14 ns)
+     - both levels ``SIGNOFF PASS``, every project check passes, 23 views
+       read back
+     - lane +0.067, top +0.415
+     - 0
+     - lane +0.038, top +0.115
+     - 0
+     - 0
+     - lane 528,602, top 292,318 (cells)
