@@ -12,25 +12,25 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
 
    * - Target
      - Script
-     - Result on this build
+     - Result in release 1.0 (``release_1.0.rst``)
    * - ``check-flat-MODE-CORNER`` (func, shift; slow, fast)
      - ``checks/flat_timing.tcl`` with ``checks/flat.tcl``
-     - func slow setup +0.122, hold +0.236; func fast setup +3.041, hold
-       +0.034; shift slow +25.635, +0.236; shift fast +28.333, +0.034 ns
+     - func slow setup +0.122, hold +0.236; func fast setup +3.040, hold
+       +0.073; shift slow +25.678, +0.236; shift fast +28.225, +0.073 ns
    * - ``check-insertion-CORNER``
      - ``checks/insertion.tcl``, report ``$(BUILD)/checks/insertion_CORNER.rpt``
-     - slow 3.190 ns, skew 0.420 ns; fast 1.304 ns, skew 0.220 ns, over
-       22,877 flop and SRAM clock pins
+     - slow 2.913 ns, skew 0.364 ns; fast 1.249 ns, skew 0.175 ns, over
+       22,861 flop and SRAM clock pins
    * - ``check-paths`` (sections ``check-paths-SCOPE-MODE-CORNER``: lane,
        top, flat)
      - ``checks/worst_paths.tcl``, then ``checks/worst_paths.py`` for
        ``$(BUILD)/checks/paths/worst_paths.rst``
-     - five worst paths a section, on the build of commit 883fe39; setup
-       lane +0.067, top +0.269, flat +0.122; hold lane +0.037, top +0.070,
-       flat +0.034 ns (see ``worst_paths.rst``)
+     - five worst paths a section; setup lane +0.067, top +0.411, flat
+       +0.122; hold lane +0.037, top +0.113, flat +0.073 ns (see
+       ``worst_paths.rst``)
    * - ``check-hold-buffers``
      - ``checks/hold_buffers.py``
-     - lane 0.42%, top 5.52% of standard-cell area
+     - lane 0.42%, top 5.93% of standard-cell area
    * - ``check-floorplan``
      - ``checks/floorplan.py``
      - lane 54.00% placed; channels 34.02 um
@@ -40,8 +40,8 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
        they run together over 50 um
    * - ``check-em``
      - ``checks/em.py``
-     - lane: worst Metal1 8.6%, Via1 to Via4 2.2%, TopVia1 1.6% of the
-       technology LEF's DCCURRENTDENSITY; top: see the sign-off summary
+     - worst share of the technology LEF's DCCURRENTDENSITY: lane Metal1
+       8.6%; top Metal1 12.7%, TopMetal1 5.0%, TopMetal2 3.2%
    * - ``check-scan-LEVEL`` (lane, top)
      - ``checks/scan_chains.py`` and ``checks/scan_tb.sv``
      - lane 4 chains, top 20 (16 of them through the lanes); every chain
@@ -58,9 +58,10 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - all eight macros keep the pin rule in all four runs, each ending in
        ``BENCH PASS``
 
-The flat checks and the simulations were run through make with
-``SIGNOFF_OUT`` pointing at links to this run's sign-off folders
-(``so_lane``, ``so_top``).
+In release 1.0 every check ran inside ``make signoff`` on the sign-off
+folders of the same run. When the checks were first written, the flat
+checks and the simulations were run through make with ``SIGNOFF_OUT``
+pointing at links to earlier sign-off folders.
 
 Scan and reset simulations
 --------------------------

@@ -240,13 +240,48 @@ check-reset-top`` passed (all 20 chains after 3,964 shift cycles, all 7
 control outputs known from the second reset edge), and so did
 ``check-floorplan`` and ``check-topmetal2``.
 
+With the new grid
+-----------------
+
+The figures above were made on the previous TopMetal2 grid. On the grid
+placed from the block outlines (``top_power_grid.rst``) the top's layout
+changed, and a clean sign-off with margins of 0.6 and 0.13 ns read setup
++0.218 ns and hold +0.102 ns, under the +0.270 and +0.105 ns of the build
+of 883fe39. The stage's report showed +0.697 ns of setup in the flow's
+extraction on that build, so sign-off's slow wires took 0.48 ns from the
+worst path (census bank 2 to the report builder). The specification's
+Layout margins table now gives the top 0.8 ns of setup and 0.14 ns of hold.
+In release 1.0 the stage ran three rounds at the top (281 cells added, 208
+of them hold buffers, and 218 resized, with no routing or antenna
+violation left) and left the lane unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - 883fe39
+     - New grid, 0.6 and 0.13 ns
+     - Release 1.0, 0.8 and 0.14 ns
+   * - Setup, ``func``, slow
+     - +0.270 ns
+     - +0.218 ns
+     - +0.415 ns
+   * - Hold, fast
+     - +0.105 ns
+     - +0.102 ns
+     - +0.115 ns
+   * - Hold buffers
+     - 5.52%
+     - 5.72%
+     - 5.93%
+
+The release's whole sign-off of both levels passed (``release_1.0.rst``).
+
 Open
 ----
 
 * The top's global-route stage stops on a few congested edges whenever the
   lane's timing views change, so a lane that this stage does change cannot
   go to the top until that gate has room.
-* The top was not signed off whole: only its ``slack``, ``electrical`` and
-  ``drc`` ran (``signoff run signoff/plh_top.toml -j 4 --only
-  slack,electrical,drc``, 15 minutes), and of the project's checks
-  ``check-em`` did not run on the new top.
+* The runs of this record before release 1.0 signed the top off only in
+  part (``slack``, ``electrical`` and ``drc``).

@@ -301,12 +301,13 @@ the chip, and every difference is under 11 ps.
 Open
 ----
 
-- The top's GDS has a second top cell, ``lvsres_db_0x04007e9a`` (6 shapes).
-  Both SRAM layouts contain ``RSC_IHPSG13_CDLYX1_DUMMY``, and when the merge
-  replaces that cell with the lane GDS's copy, its old child is left without
-  a parent. Sign-off passed on this GDS; the read-back reports the cell but
-  does not fail on it. ``flow/merge_gds.py`` should delete such orphans.
 - ``make -n handoff`` lists every stage of both layouts, because each stage
   hangs on a content stamp that make can't judge without running it. The
   real runs above started no layout stage.
-- The three SPEF files of a level are equal in content, as described above.
+- The lane's three SPEF files are equal byte for byte. The top's carry the
+  same nominal model but differ in the last digits of 671 coupling values
+  from one corner's session to the next. The cause was not traced.
+
+Since these runs the GDS merge drops the orphan cell that the two memories'
+shared delay dummy left in the top's GDS, and the read-back of release 1.0
+finds no second top cell in either GDS (``release_1.0.rst``).
