@@ -155,6 +155,25 @@ given in ``handoff.rst``. The manifest names commit 03ba9ff and a modified
 tree, because the sign-off run before it had rewritten
 ``runs/signoff.csv``; it lists that file as the only change.
 
+Failures on the way
+-------------------
+
+Two clean ``make signoff`` runs came before the release. The first, on
+commit 46d9884, failed the top's ``design`` check, and was stopped there::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/plh_top_tb.sv:149 bind RM_IHPSG13_1P_512x64_c2_bm_bist
+
+The census memory pin checker had been bound into the design from the
+sign-off bench, which sign-off does not allow. It moved to
+``tests/census_pins.sv``, which only ``make check-census-pins`` compiles with
+the bench, and the bench went back to its earlier form; ``design`` then
+passed (14 of 14) and the bench 15 of 15. The second run, on commit fad4861,
+passed at both levels, but the top's setup and hold at sign-off, +0.218 and
++0.102 ns, were under those of the build of 883fe39. The top's margins in
+the Layout margins table went from 0.6 and 0.13 ns to 0.8 and 0.14 ns
+(``eco_stage.rst``), which gave the release's +0.415 and +0.115 ns.
+
 Against the sign-off of commit 883fe39
 --------------------------------------
 
