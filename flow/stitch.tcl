@@ -62,6 +62,30 @@ proc fit_tail {inst} {
     return 1
 }
 
+# A strip whose flops lie on both sides of a wide gap, such as the top's
+# lanes, is chained one side after the other, since ordered along the strip
+# alone its chain crosses the gap at nearly every flop.
+proc strip_groups {places} {
+    if {![info exists ::scan_strip_gap]} {
+        return [list $places]
+    }
+    set gap [dbu $::scan_strip_gap]
+    set groups {}
+    set group {}
+    set previous {}
+    foreach place [lsort -integer -index [expr {$::across + 1}] $places] {
+        set position [lindex $place [expr {$::across + 1}]]
+        if {$previous ne "" && $position - $previous > $gap} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $place
+        set previous $position
+    }
+    lappend groups $group
+    return $groups
+}
+
 set chains {}
 for {set c 0} {$c < $scan_chains} {incr c} {
     set chain {}
@@ -69,8 +93,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
         set first [expr {$strip * $total / $strips}]
         set last [expr {($strip + 1) * $total / $strips - 1}]
         set order [expr {$strip % 2 ? $inward : $outward}]
-        foreach place [lsort -integer $order -index [expr {$along + 1}] [lrange $places $first $last]] {
-            lappend chain [lindex $place 0]
+        foreach group [strip_groups [lrange $places $first $last]] {
+            foreach place [lsort -integer $order -index [expr {$along + 1}] $group] {
+                lappend chain [lindex $place 0]
+            }
         }
     }
     set tail [llength $chain]

@@ -82,6 +82,8 @@ set planned_cells pair_feed*
 set scan_chains 4
 set scan_first_bit 16
 set block_scan_chains 4
+# flops on either side of the lanes are chained apart
+set scan_strip_gap 500.0
 
 # clock tree and repair
 set cts_cluster_size 8
