@@ -140,7 +140,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
 # lane views for the top: abstract and timing models of the routed lane, one
-# session a corner so that each model keeps its own corner's delays
+# session a corner so that each model keeps its own corner's delays, each
+# timed on that corner's parasitics as sign-off extracts and scales them
 LIB_CORNER_slow := slow_1p08V_125C
 LIB_CORNER_typical := typ_1p20V_25C
 LIB_CORNER_fast := fast_1p32V_m40C
@@ -151,14 +152,19 @@ plh_lane_VIEWS := $(plh_lane_DIR)/views/plh_lane.lef \
     $(foreach role,slow typical fast,$(plh_lane_DIR)/views/plh_lane_$(LIB_CORNER_$(role)).lib)
 
 LANE_VIEW_STAGE ?= final
-$(plh_lane_DIR)/views.stamp: flow/views.tcl flow/common.tcl $(plh_lane_SDC) $(plh_lane_DIR)/$(LANE_VIEW_STAGE).def FORCE
-	$(call stamp,$(PNR_VERSION) $(value place_and_route))
+$(plh_lane_DIR)/views.stamp: flow/views.tcl flow/handoff_spef.tcl flow/common.tcl $(plh_lane_SDC) $(plh_lane_DIR)/$(LANE_VIEW_STAGE).def FORCE
+	$(call stamp,$(PNR_VERSION) $(value place_and_route) $(shell openroad -version) $(foreach role,slow typical fast,$(HANDOFF_CAP_SCALE_$(role))))
 
 $(plh_lane_VIEWS) &: $(plh_lane_DIR)/views.stamp
 	@mkdir -p $(plh_lane_DIR)/views
+	$(foreach role,slow typical fast,LEFS="$(plh_lane_LEFS)" STAGE_IN=$(plh_lane_DIR)/$(LANE_VIEW_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CAP_SCALE=$(HANDOFF_CAP_SCALE_$(role)) SPEF=$(plh_lane_DIR)/views/plh_lane_$(LIB_CORNER_$(role)).spef \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit flow/handoff_spef.tcl \
+	    > $(plh_lane_DIR)/logs/views_spef_$(role).log 2>&1 || { tail -20 $(plh_lane_DIR)/logs/views_spef_$(role).log; exit 1; }$(newline))
 	$(foreach role,slow typical fast,DESIGN=plh_lane FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(plh_lane_LEFS)" \
 	    LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(LIB_CORNER_$(role)).lib $(SRAM_DIR)/lib/$(CAPTURE)_$(SRAM_CORNER_$(role)).lib" \
 	    SDC=$(plh_lane_SDC) STAGE_IN=$(plh_lane_DIR)/$(LANE_VIEW_STAGE).def VIEWS=$(plh_lane_DIR)/views CORNER=$(LIB_CORNER_$(role)) \
+	    SPEF=$(plh_lane_DIR)/views/plh_lane_$(LIB_CORNER_$(role)).spef \
 	    $(if $(filter slow,$(role)),ABSTRACT=1) \
 	    $(call place_and_route,flow/views.tcl,$(plh_lane_DIR)/logs/views_$(role).log)$(newline))
 

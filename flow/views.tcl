@@ -28,7 +28,7 @@ read_sdc $undriven
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
