@@ -526,8 +526,12 @@ handoff-views: lane-final lane-views top-final top-flat
 	cp $(plh_top_FLAT) $(HANDOFF_TOP)/plh_top.flat.v
 	$(foreach role,$(ROLES),$(call handoff_spef,plh_top,$(role)))
 	$(foreach role,$(ROLES),$(call handoff_env,plh_top,$(role)) SDC=$(plh_top_SDC) OUT=$(HANDOFF_TOP) \
-	    WORK=$(HANDOFF_WORK) CORNER=$(LIB_CORNER_$(role)) $(if $(filter slow,$(role)),ABSTRACT=1) \
+	    WORK=$(HANDOFF_WORK) CORNER=$(LIB_CORNER_$(role)) LIBERTY="$(call handoff_libs_flat,$(role))" \
+	    NETLISTS="$(HANDOFF_LANE)/plh_lane.v $(HANDOFF_TOP)/plh_top.v" BLOCK=plh_lane \
+	    BLOCK_SPEF=$(HANDOFF_LANE)/plh_lane_$(LIB_CORNER_$(role)).spef \
 	    $(call place_and_route,flow/handoff.tcl,$(plh_top_DIR)/logs/handoff_$(role).log)$(newline))
+	$(call handoff_env,plh_top,slow) OUT=$(HANDOFF_TOP) \
+	    $(call place_and_route,flow/handoff_abstract.tcl,$(plh_top_DIR)/logs/handoff_abstract.log)
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(call handoff_env,$(level),slow) \
 	    SDC=constraints/$(level).$(mode).sdc OUT=$(HANDOFF)/$(level)/$(level).$(mode).sdc \
 	    SPEF=$(HANDOFF)/$(level)/$(level)_$(LIB_CORNER_slow).spef \
