@@ -94,13 +94,13 @@ taken from a sign-off folder.
      - ``write_verilog`` of the top's final stage, lanes as instances of ``plh_lane``
    * - ``plh_top/plh_top.lef``
      - 166,711
-     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff.tcl`` (slow session)
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff_abstract.tcl`` on the top's ``final.def``
    * - ``plh_top/plh_top_CORNER.spef`` (3)
      - 24,118,152 to 24,133,246
      - as for the lane, the top's own 20,513 nets ending at the lane pins
    * - ``plh_top/plh_top_CORNER.lib`` (3)
      - 879,473 to 884,257
-     - ``write_timing_model`` in ``flow/handoff.tcl`` on the top's SPEF of the corner, lanes timed from the hand-off's lane Liberty and census banks from the kit's
+     - ``write_timing_model`` in ``flow/handoff.tcl`` on both levels' netlists and hand-off SPEF of the corner, lanes timed flat and census banks from the kit's Liberty
    * - ``plh_top/plh_top.MODE.sdc`` (2)
      - 111,486 and 111,747
      - as for the lane, with the lanes as blocks
@@ -451,6 +451,123 @@ lane, the lane's model carries the same kind of offset, which made the
 scan outputs the worst. The offset inside the timing model writer was not
 traced further.
 
+Late arcs of the timing models
+------------------------------
+
+In the release 1.1 hand-off the top's slow Liberty gave the ``scan_out``
+group's latest output 0.0119 ns later than flat timing (6.801 against
+6.789 ns at ``scan_out[13]``), with most bits 10 to 14 ps late and 14.1 ps at
+``scan_out[11]``. These chains end in long wires with weak drivers. At
+``scan_out[11]`` lane 2's hold buffer (``sg13g2_buf_1``) drives 0.048 pF out
+of the lane, then an ``sg13g2_inv_2`` in the top drives 0.242 pF with a
+transition of 0.77 ns and an ``sg13g2_inv_4`` drives 0.172 pF.
+
+The path was timed stage by stage in flat timing, in a session like the one
+that writes the model (top DEF, hand-off lane Liberty, top SPEF) and in the
+model itself, and then at set clock transitions and output loads in all
+three (ns, ``scan_out[11]``, latest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Clock 0 ns, no load
+     - Clock 0.0586 ns, 0.010 pF
+   * - flat timing
+     - 5.6520
+     - 5.7333
+   * - model's session, lanes by their Liberty
+     - 5.6545
+     - 5.7357
+   * - top's Liberty
+     - 5.6651
+     - 5.7435
+
+The stages in the top agree to the picosecond between flat timing and the
+model's session, and OpenSTA (``sta``) gives flat timing within 0.5 ps of the
+layout tool. The difference arises in the timing models themselves. The
+layout tool writes each output arc twice: the group with an ``sdf_cond``
+holds the early times, and equals its session's timing exactly (4.4823 ns at
+``scan_out[16]``, the table point), and the other group holds the late times,
+which the reader takes for setup. The late group stands above the early one
+by a fixed amount per arc, the same at every clock transition and load in
+its tables, from 0.4 to 13.5 ps in the top and from 1.0 to 2.6 ps in the
+lane. The amount did not change with the derates, with coupling capacitance
+kept, grounded or dropped, with reduced parasitics or with any of the timer's
+settings that were tried. Written without the SPEF it fell to 1.9 ps (rise)
+and 0.5 ps (fall) at ``scan_out[19]``, and with the parasitics of the three
+chain end nets of ``scan_out[11]`` left out it fell from 11.6 to 5.9 ps, so
+most of it grows with the wires on the path, chain ends and clock tree alike.
+Upsizing the weak drivers of ``scan_out[11]`` and ``scan_out[19]`` in the
+model's session took 5 ps off their falling arcs' amount and about 1 ps off
+their rising ones, so a layout change at the chain ends would not remove it.
+
+At ``scan_out[11]`` the 14.1 ps are made up of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - the top's late arcs above its session, at the table points
+     - +11.3
+   * - the top's table interpolation between 0.0006 and 0.039 pF
+     - -3.4
+   * - the lane's late arcs and the lumped load at the lane's pin
+     - +2.4
+   * - the clock pin's wire, lumped into the model's pin capacitance (clock driver 1.2 ps slower, its transition 0.0607 against 0.0586 ns)
+     - +2.4
+
+The part that comes from the lane is taken out: ``flow/handoff.tcl`` now
+writes the top's Liberty on both levels' netlists and hand-off SPEF of the
+corner, the lanes read with ``read_spef -path`` as flat timing reads them.
+The netlist session lacks supply ports, so the script creates ``VDD`` and
+``VSS`` for the model's ``pg_pin`` groups. The top's abstract, which needs
+the DEF, is written by ``flow/handoff_abstract.tcl`` in a session of its own
+and equals the release's byte for byte, as do the lane's views and the SDC
+files. The area in the top's Liberty changes by 0.12 um2 (7,987,917.757
+against 7,987,917.879). No layout stage ran.
+
+``make handoff-views``, then ``make handoff-clock handoff-ports
+handoff-readback`` and ``make handoff-manifest``, with ``THREADS=4``, on
+``/var/cache/goosefish/h-scan/build`` (a copy of the release 1.1 build of
+commit 1782984), took 56 s, 22 s and under a second. The eco stamps were
+given to make with ``-o``, since the specification's text has changed since
+1782984 and would otherwise rerun the eco stages of both levels. All
+targets passed, and 23 views were read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns, Liberty minus flat)
+     - Release 1.1
+     - Lanes timed flat
+   * - ``scan_out`` latest, slow
+     - 0.0119 (fail)
+     - 0.009
+   * - ``scan_out`` largest bit, slow
+     - 0.0141 (``scan_out[11]``)
+     - 0.0117 (``scan_out[11]``)
+   * - ``scan_in`` hold, slow
+     - 0.005
+     - 0.002
+   * - ``scan_out`` latest, fast
+     - 0.005
+     - 0.003
+   * - largest bit, fast
+     - -0.0088 (``scan_out[4]``)
+     - 0.0039 (``ch2_ready``)
+   * - every other group, slow and fast
+     - 0.006 at most
+     - unchanged
+
+The bits through a lane moved from 1.0 to 14.1 ps to 3.7 to 11.7 ps at slow,
+since the lane's Liberty had been early at some of them (``scan_out[4]``,
+``[8]`` and ``[12]``) and late at most. The top's own chains 16 to 19 stay at
+5.9 to 11.5 ps. The group passes with 1 ps to spare, and the rest of the
+difference is the top's late arcs, which the comparison reads as any reader
+would. The check itself did not change.
+
 Open
 ----
 
@@ -466,8 +583,10 @@ Open
   slow (the top model above). The flat checks on sign-off's parasitics
   cover those paths, and no view was changed here, since sign-off reads
   them.
-- ``scan_out[12]`` differs by 11.9 ps between the top's model and flat
-  timing, as described above.
+- The timing models' late arcs stand above their own session's timing, by
+  up to 13.5 ps in the top's model, as the section on late arcs below
+  describes. Single ``scan_out`` bits still differ from flat timing by up to
+  11.7 ps at slow.
 
 Since these runs the GDS merge drops the orphan cell that the two memories'
 shared delay dummy left in the top's GDS, and the read-back of release 1.0
