@@ -225,8 +225,151 @@ through size-2 inverters, which raised the slow insertion to 4.805 ns; the
 root now gets the strongest buffer. The figures above are those of the
 flow with all three mended.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's floorplan. Two changes reach the top's
+layout. The scan stitch now chains a strip whose flops lie on both sides of
+the lanes one side after the other; ordered along the strip alone, such a
+chain crossed the lanes at nearly every flop (124 scan nets over 1 mm in one
+trial floorplan below, 5 in release 1.1, 4 now). The lane's timing views are
+timed on sign-off's parasitics at each corner (``runs/handoff.rst``), which
+changes what the top sees of the lane in case b. Maps and reports are
+``runs/congestion/r12_*``; cases a and c ran with release 1.0's lane views
+as before, and case b is the release build (the same global-route database,
+byte for byte, in a build of its own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edges over capacity at the end
+     - Router's tightest area
+     - First-route overflow (tracks on edges)
+     - Wire length (um)
+     - Detailed-route violations
+   * - a
+     - 0
+     - 95%, (2,462.4, 1,108.8) to (2,491.2, 1,137.6)
+     - 8,487 on 3,894
+     - 2,785,571
+     - 0
+   * - b
+     - 0
+     - 95%, (2,462.4, 489.6) to (2,491.2, 518.4)
+     - 8,387 on 3,921
+     - 2,802,879
+     - see the release record
+   * - c
+     - 1, upright at (2,491.2, 1,015.2)
+     - 89%
+     - 14,684 on 6,691
+     - 2,810,353
+     - not routed
+
+The tightest windows of cases a and b lie where the report builder's queue
+logic is densest, 100 to 200 um east of the lanes. Across the strip,
+upright routes take at most 53% of the free tracks at any height (release
+1.1's case a), so the shortage is local. In release 1.1's tightest window,
+Metal2 carries 96 routes on 96 free tracks and Metal4 181 on 192, while
+Metal3 and Metal5 are half used, and 106 of the 144 upright route pieces
+there belong to nets less than 200 um tall between the queue's AND-OR gates,
+their select buffers and its registers. The queue writes any of the four lanes' events
+into any of its eight entries, so each register has an AND-OR gate of four
+lane inputs and four selects, and each lane bit reaches all eight entries.
+
+Tried at global route and dropped, all on release 1.1's floorplan with
+release 1.0's lane unless the row says otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Case a: tightest area, edges over, wire length (um)
+     - Case c: edges over
+   * - The queue's fan-in (4,196 cells) padded by 4, 2 or 1 sites
+     - 104% and 2 edges; 90%, 0, 2,931,374; 94%, 0, 2,862,827
+     - 16; 8; 5
+   * - The queue's gates up to four levels before its registers (3,440
+       cells) padded by 1 or 2 sites
+     - 93%, 0, 2,836,841 (case b 107%); 106%
+     - 2; 3
+   * - The same, 1 site, with the pair split and closed gaps of the last row
+     - 92%, 0, 2,891,709 (case b 93%)
+     - 5
+   * - The queue's registers placed as an array, a row for each event bit in
+       the order of the lanes' pins between lanes 1 and 2 and a column for
+       each entry
+     - 101% over bank 1, 1 edge, 2,632,411 (with the scan change)
+     - 14
+   * - The same array with its gates padded by 1 or 2 sites, with the pair
+       split and closed gaps
+     - 92%, 0, 2,725,882; 90%, 0, 2,805,248
+     - 23; 48
+   * - The array turned, a row for each entry and a column for each bit
+     - 98%, 15 edges, 2,515,359
+     - 65
+   * - The array at the corridor, with or without a 10% partial blockage
+       west of it for the lanes' wires
+     - 99%, 21 edges; 118%, 74 edges
+     -
+   * - A partial blockage of 25% or 20% over the whole strip
+     - 194% and 188%, 1,934 and 890 edges
+     -
+   * - Placement density 0.30 in place of 0.40, with either array
+     - 91%, 11 edges; 104%, 30 edges
+     -
+   * - Nets of 200 or 400 um and more kept off Metal2, with the gate
+       padding, pair split and closed gaps
+     - 122%; 92%, 0
+     - 3; 2
+   * - The read corridor's nets of 150 um and more kept off Metal2, with the
+       pair split and closed gaps
+     - 107%, 1 edge
+     - 5
+   * - A read corridor of 75 um, with the gate padding, pair split and
+       closed gaps
+     - 91%, 2 edges
+     - 10
+   * - The bank-pair split done again after the placement repair
+     - 95%, 0 (case b: 1 edge, which stops the flow); with the gaps
+       between pairs closed to cells, 94%, 0 (case b: 105%)
+     - 7; 3
+
+Spreading the queue's gates empties the strip's windows, and the tightest
+area moves to the census read corridor (93% at (2,764.8, 1,051.2), where
+the read tree's inputs from all four pairs run lengthwise through 60 um) or
+over a bank, where a few nets fill TopMetal1's two tracks. Compacting the
+queue cuts up to 10% of the wire but packs its gates more densely, which
+case c does not survive. The placement repair builds new buffer trees that
+join bank pairs: 77 nets reach two pairs at the end of the global-route
+stage, against 40 after global placement, and splitting them again after the
+repair left 3. That split is kept out of this release, since it left case b
+with an edge over capacity, which stops the flow.
+
+Case c's remaining edge changes with the placement. One edge recurs in many
+placements: the gcell row below lane 1's clock pin. The lane covers 90% of
+the pin's gcell, so the router reaches the pin only on TopMetal1, whose two
+tracks there are the lane's own VDD strap and one free track. Where the
+clock tree's trunk crosses lane 1 at the same place as the pin's own net,
+that edge is one track over. The lanes' bottoms lie 3.6, 0.72, 5.04 and
+2.16 um above a gcell boundary, and with the lane pitch of 544.32 um no
+shift of the lanes brings every lane's pin gcell under 80%.
+
 Open
 ----
+
+* Case c leaves 1 edge over capacity, one track, upright in the report
+  builder's strip at (2,491.2, 1,015.2). In other placements of the same
+  floorplan it left 1 to 7, among them the gcell below lane 1's clock pin.
+* The router's tightest area in cases a and b is 95%, over the 90% asked
+  for, in the report builder's strip. Placements that brought it to 90 to
+  92% moved the tightest area to the read corridor or over a bank and left
+  case c with 5 to 48 edges.
+* The post-route repair still sizes or removes pair buffers, and the
+  placement repair makes new nets that join bank pairs.
+
+Release 1.1's open items, for the record:
 
 * Case c leaves 3 edges over capacity, one track each: one upright in the
   report builder's strip at (2,491.2, 1,036.8), where the four lanes'
