@@ -253,3 +253,30 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        and for its other paths apart, from what sign-off and flat timing
        read, and the repair reaches them.
      - lane sign-off; ``make check-flat`` (``runs/lane_margins.rst``)
+   * - 26
+     - The top was laid out and signed off against lane timing views made on
+       the layout tool's own nominal extraction, while the lane signs off on
+       sign-off's extraction scaled by 1.12 and 0.88, which gave the lane's
+       clock insertion up to 0.109 ns apart.
+     - medium
+     - Each corner's lane view is timed, in a session of its own, on the
+       lane's SPEF of that corner as sign-off extracts and scales it.
+     - the top's sign-off; ``make handoff``, whose lane Liberty is timed
+       the same way (``runs/handoff.rst``)
+   * - 27
+     - The top's Liberty model was timed with the lanes as their own
+       models, whose late arcs stand up to 2.6 ps above their timing, and
+       its ``scan_out`` group came out 0.0119 ns later than flat timing.
+     - low
+     - The top's model is timed with the lanes flat, on their netlist and
+       SPEF.
+     - ``make handoff``: the top's Liberty against flat timing at every
+       port group (``runs/handoff.rst``)
+   * - 28
+     - A scan strip that held flops on both sides of the lanes was chained
+       in order along the strip alone, so its chain could cross the lanes
+       at nearly every flop (124 nets over 1 mm in a trial floorplan).
+     - low
+     - The top chains such a strip one side of the lanes after the other.
+     - ``make check-scan``; the long scan nets counted in
+       ``runs/top_routing_room.rst``
