@@ -568,6 +568,18 @@ since the lane's Liberty had been early at some of them (``scan_out[4]``,
 difference is the top's late arcs, which the comparison reads as any reader
 would. The check itself did not change.
 
+Release 1.2
+-----------
+
+On a clean checkout of commit 3ebb9c7, after ``make signoff``, ``make
+handoff THREADS=8`` exited 0 after 82 s. The top's Liberty, timed with the
+lanes flat, agrees with flat timing within 0.005 ns at every port group at
+both corners but ``scan_out`` at the slow corner, at 0.009 ns (largest bit
+0.0116 ns at ``scan_out[11]``). The clock report equals the project's
+insertion check at both corners (3.620 and 1.425 ns, skew 0.338 and
+0.174 ns). All 23 views read back with no warning or error, and the
+``MANIFEST`` names commit 3ebb9c7 with a clean tree (``release_1.2.rst``).
+
 Open
 ----
 
@@ -577,12 +589,12 @@ Open
 - The clock comparison reads the insertion reports of the last ``make
   signoff`` (or ``make check-insertion``) and does not write them, so it
   fails after a layout change until sign-off has been run again.
-- The top's sign-off timing reads the lane views of ``make lane-views``,
-  whose Liberty the layout tool writes on its own unscaled extraction. On
-  paths that cross a lane that model is up to 0.117 ns off flat timing at
-  slow (the top model above). The flat checks on sign-off's parasitics
-  cover those paths, and no view was changed here, since sign-off reads
-  them.
+- The top's sign-off timing read the lane views of ``make lane-views``,
+  which the layout tool then wrote on its own unscaled extraction; on
+  paths that cross a lane that model was up to 0.117 ns off flat timing at
+  slow. Release 1.2 times those views on the hand-off's scaled SPEF, one
+  corner a session, and they now equal the hand-off's lane Liberty apart
+  from its header.
 - The timing models' late arcs stand above their own session's timing, by
   up to 13.5 ps in the top's model, as the section on late arcs below
   describes. Single ``scan_out`` bits still differ from flat timing by up to
