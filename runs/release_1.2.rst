@@ -107,7 +107,11 @@ hold path in the project's path check from +0.124 to +0.046 ns. Both are
 now the top's output ``ch2_ready`` from ``u_station2.ch_ready`` (clock skew
 0.132 ns flat, 0.150 ns at the top), where release 1.1's were a scan hop
 inside lane 3 and ``host_in_data[3]``. Sign-off's own hold at the top is
-+0.136 ns. The cause of the change at ``ch2_ready`` was not traced.
++0.136 ns. The port's output delay counts from the clock's mean arrival,
+at a register in lane 2 (1.337 ns at the fast corner, flat), while
+``u_station2.ch_ready`` is clocked at 1.205 ns and adds 0.206 ns of clock
+to output and output buffer, so the margin is the station register's early
+clock. Why the tree now clocks it earlier against the mean was not traced.
 
 Project checks
 --------------
