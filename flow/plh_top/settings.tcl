@@ -6,15 +6,20 @@ set row_height 3.78
 set lane_width 2201.76
 set lane_height 510.3
 set west_strip 90.24
-set south_band 226.8
+# The global router's gcells are 7.2 um square from the die's corner. Where
+# a lane covers more than half of the gcell row that holds its bottom edge,
+# the router reaches the lane's clock pin only on TopMetal1. A lane pitch of
+# 143 rows steps the lanes 0.54 um against that grid, and a south band of
+# 62 rows puts every lane's bottom 3.96 to 5.58 um into its gcell row.
+set south_band 234.36
 set lane_bottom $south_band
-set lane_channel 34.02
+set lane_channel 30.24
 set lane_pitch [expr {$lane_height + $lane_channel}]
 set census_channel 70.08
 # a bank pair's channel holds its engines at the banks' pins and carries
 # their read data west to the corridor; the gaps between pairs hold no logic
 set pair_channel 132.3
-set die_height [expr {$lane_bottom + 4 * $lane_height + 3 * $lane_channel + 15.12}]
+set die_height [expr {$lane_bottom + 4 * $lane_height + 3 * $lane_channel + 18.9}]
 set die_width [expr {round(1.5 * $die_height / 0.48) * 0.48}]
 set signal_layers Metal2-TopMetal1
 
@@ -53,9 +58,10 @@ set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 37.8
 # TopMetal2 pairs, a whole number to the lane pitch, each fitting the
-# channel between two lanes with room to both lane edges
-set top_strap_width 6.0
-set top_strap_spacing 6.0
+# channel between two lanes and the 25.56 um gap between two bank pairs with
+# room to both block edges
+set top_strap_width 4.5
+set top_strap_spacing 5.0
 set top_strap_pairs_per_lane 6
 set top_strap_edge_clearance 5.0
 # lines wider than 5 um keep 5 um apart (the kit's TM2.bR), and a band of
@@ -67,11 +73,12 @@ set census_strap_width 2.0
 set census_strap_pitch 16.0
 set census_strap_offset 6.0
 
-# placement; the report builder's queue is spread out, since its event
-# buses from all four lanes meet there
+# placement; the report builder's registers are spread out, since the
+# event buses from all four lanes meet at its queue. Spread wider, the queue
+# ran taller along the strip, and its own nets took the upright tracks.
 set place_density 0.40
 set padded_cells u_report.*
-set padding_sites 20
+set padding_sites 12
 # corridor for the census read tree, west of the column
 set read_corridor 60.0
 set pair_feed_buffer sg13g2_buf_4
