@@ -1,19 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/plh_top/pair_feeds.tcl
 
 read_stage
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
 set_placement_padding -instances [get_cells $padded_cells] -left $padding_sites -right $padding_sites
-
-proc bank_box {number} {
-    set inst [[ord::get_db_block] findInst u_census$number.u_sram.u_sram]
-    if {$inst eq "NULL"} {
-        error "no census bank $number"
-    }
-    set box [$inst getBBox]
-    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}
 
 # the logic that serves only the report builder's response register: its
 # fan-in back to registers, less any cell that also drives other logic
@@ -88,72 +80,60 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $corridor {dbu $value}]
 set group [odb::dbGroup_create $region census_read]
 set tree [response_logic u_report.response_data_q*]
+
+# The tree's first level mostly joins the two engines of one pair. Such a
+# gate stays out of the corridor and is placed with its pair, so that one
+# net a bit leaves the pair's channel rather than one from each engine.
+proc source_pairs {inst memo} {
+    upvar $memo pairs
+    set name [$inst getName]
+    if {[info exists pairs($name)]} {
+        return $pairs($name)
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            lappend found other
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set source [$driver getInst]
+            set master [[$source getMaster] getName]
+            if {[string match sg13g2_tie* $master]} {
+                continue
+            }
+            if {[string match sg13g2_*df* $master] || [[$source getMaster] isBlock]} {
+                if {[regexp {^u_census(\d+)\.} [$source getName] -> engine]} {
+                    lappend found [expr {$engine / 2}]
+                } else {
+                    lappend found other
+                }
+            } else {
+                lappend found {*}[source_pairs $source pairs]
+            }
+        }
+    }
+    set pairs($name) [lsort -unique $found]
+}
+set with_pairs 0
 foreach inst $tree {
+    set sources [source_pairs $inst pairs]
+    if {[llength $sources] == 1 && [string is integer [lindex $sources 0]]} {
+        incr with_pairs
+        continue
+    }
     $group addInst $inst
 }
-puts "census read corridor: [llength $tree] cells in [join $corridor {, }] um"
+puts "census read corridor: [expr {[llength $tree] - $with_pairs}] cells in [join $corridor {, }] um, $with_pairs placed with their pair"
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Nets that reach several bank pairs, the host parser's requests and the
-# lanes' census updates among them, were routed as one upright trunk over
-# the banks, where TopMetal1 alone runs upright. The loads of each pair but
-# the driver's own get a buffer at the west end of its channel, so that the
-# trunk runs beside the column and every pair is reached along its channel.
-set pair_bands {}
-for {set k 0} {$k < 4} {incr k} {
-    lassign [bank_box [expr {2 * $k}]] - low
-    lassign [bank_box [expr {2 * $k + 1}]] - - - high
-    lappend pair_bands [list $low $high]
-}
-proc pair_of {x y} {
-    if {$x < $::column_west} {
-        return -1
-    }
-    set k 0
-    foreach band $::pair_bands {
-        if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
-            return $k
-        }
-        incr k
-    }
-    return -1
-}
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $pair_feed_max_loads} {
-        continue
-    }
-    set driver ""
-    set loads [dict create]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lassign [$inst getLocation] x y
-        set k [pair_of [microns $x] [microns $y]]
-        if {[$iterm isOutputSignal]} {
-            set driver $k
-        } else {
-            dict lappend loads $k $iterm
-        }
-    }
-    if {[llength [$net getBTerms]]} {
-        set driver -1
-    }
-    if {$driver eq "" || [llength [dict keys $loads]] < 2} {
-        continue
-    }
-    dict for {k pins} $loads {
-        if {$k < 0 || $k == $driver} {
-            continue
-        }
-        set y [expr {([lindex $pair_bands $k 0] + [lindex $pair_bands $k 1]) / 2}]
-        insert_buffer -buffer_cell $pair_feed_buffer -load_pins [lmap pin $pins {
-            sta::db_to_sta_pin $pin
-        }] -location [list [expr {$column_west - $read_corridor - $macro_halo}] $y] -buffer_name pair_feed -net_name pair_feed
-        incr split
-    }
-}
-puts "pair feeds: $split buffers"
+split_pair_nets
 keep_planned_cells
 
 report_stage global_place
