@@ -69,15 +69,15 @@ for {set k 0} {$k < 3} {incr k} {
 
 # The census engines' logic belongs in its pair channel, at its banks'
 # pins; a cell left in the gap between two pairs reaches its bank over the
-# bank, where TopMetal1 alone runs upright. The gaps hold no logic.
+# bank, where TopMetal1 alone runs upright. The gaps hold no cells, repair
+# buffers included.
 set banks_by_y [lsort -real -index 1 [lmap bank $banks {
     list $bank [microns [[$bank getBBox] yMin]] [microns [[$bank getBBox] yMax]] [microns [[$bank getBBox] xMin]] [microns [[$bank getBBox] xMax]]
 }]]
 for {set k 1} {$k < 7} {incr k 2} {
     lassign [lindex $banks_by_y $k] - - below_top x0 x1
     lassign [lindex $banks_by_y [expr {$k + 1}]] - above_bottom
-    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $below_top] [dbu $x1] [dbu $above_bottom]]
-    $blockage setSoft
+    odb::dbBlockage_create $block [dbu $x0] [dbu $below_top] [dbu $x1] [dbu $above_bottom]
 }
 
 # the channel east of the lanes is kept for their east pins and the buses
