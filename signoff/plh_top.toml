@@ -37,44 +37,44 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 # the top is fed at the west and east ends of its TopMetal2 straps
 [power]
 sources.VDD = [
-    ["TopMetal2", 5.00, 22.35], ["TopMetal2", 3572.92, 22.35], ["TopMetal2", 5.00, 113.07],
-    ["TopMetal2", 3572.92, 113.07], ["TopMetal2", 5.00, 203.79], ["TopMetal2", 3572.92, 203.79],
-    ["TopMetal2", 5.00, 294.51], ["TopMetal2", 3572.92, 294.51], ["TopMetal2", 5.00, 385.23],
-    ["TopMetal2", 3572.92, 385.23], ["TopMetal2", 5.00, 475.95], ["TopMetal2", 3572.92, 475.95],
-    ["TopMetal2", 5.00, 566.67], ["TopMetal2", 3572.92, 566.67], ["TopMetal2", 5.00, 657.39],
-    ["TopMetal2", 3572.92, 657.39], ["TopMetal2", 5.00, 748.11], ["TopMetal2", 3572.92, 748.11],
-    ["TopMetal2", 5.00, 838.83], ["TopMetal2", 3572.92, 838.83], ["TopMetal2", 5.00, 929.55],
-    ["TopMetal2", 3572.92, 929.55], ["TopMetal2", 5.00, 1020.27], ["TopMetal2", 3572.92, 1020.27],
-    ["TopMetal2", 5.00, 1110.99], ["TopMetal2", 3572.92, 1110.99], ["TopMetal2", 5.00, 1201.71],
-    ["TopMetal2", 3572.92, 1201.71], ["TopMetal2", 5.00, 1292.43], ["TopMetal2", 3572.92, 1292.43],
-    ["TopMetal2", 5.00, 1383.15], ["TopMetal2", 3572.92, 1383.15], ["TopMetal2", 5.00, 1473.87],
-    ["TopMetal2", 3572.92, 1473.87], ["TopMetal2", 5.00, 1564.59], ["TopMetal2", 3572.92, 1564.59],
-    ["TopMetal2", 5.00, 1655.31], ["TopMetal2", 3572.92, 1655.31], ["TopMetal2", 5.00, 1746.03],
-    ["TopMetal2", 3572.92, 1746.03], ["TopMetal2", 5.00, 1836.75], ["TopMetal2", 3572.92, 1836.75],
-    ["TopMetal2", 5.00, 1927.47], ["TopMetal2", 3572.92, 1927.47], ["TopMetal2", 5.00, 2018.19],
-    ["TopMetal2", 3572.92, 2018.19], ["TopMetal2", 5.00, 2108.91], ["TopMetal2", 3572.92, 2108.91],
-    ["TopMetal2", 5.00, 2199.63], ["TopMetal2", 3572.92, 2199.63], ["TopMetal2", 5.00, 2290.35],
-    ["TopMetal2", 3572.92, 2290.35]
+    ["TopMetal2", 5.00, 34.31], ["TopMetal2", 3572.92, 34.31], ["TopMetal2", 5.00, 124.40],
+    ["TopMetal2", 3572.92, 124.40], ["TopMetal2", 5.00, 214.49], ["TopMetal2", 3572.92, 214.49],
+    ["TopMetal2", 5.00, 304.58], ["TopMetal2", 3572.92, 304.58], ["TopMetal2", 5.00, 394.67],
+    ["TopMetal2", 3572.92, 394.67], ["TopMetal2", 5.00, 484.76], ["TopMetal2", 3572.92, 484.76],
+    ["TopMetal2", 5.00, 574.85], ["TopMetal2", 3572.92, 574.85], ["TopMetal2", 5.00, 664.94],
+    ["TopMetal2", 3572.92, 664.94], ["TopMetal2", 5.00, 755.03], ["TopMetal2", 3572.92, 755.03],
+    ["TopMetal2", 5.00, 845.12], ["TopMetal2", 3572.92, 845.12], ["TopMetal2", 5.00, 935.21],
+    ["TopMetal2", 3572.92, 935.21], ["TopMetal2", 5.00, 1025.30], ["TopMetal2", 3572.92, 1025.30],
+    ["TopMetal2", 5.00, 1115.39], ["TopMetal2", 3572.92, 1115.39], ["TopMetal2", 5.00, 1205.48],
+    ["TopMetal2", 3572.92, 1205.48], ["TopMetal2", 5.00, 1295.57], ["TopMetal2", 3572.92, 1295.57],
+    ["TopMetal2", 5.00, 1385.66], ["TopMetal2", 3572.92, 1385.66], ["TopMetal2", 5.00, 1475.75],
+    ["TopMetal2", 3572.92, 1475.75], ["TopMetal2", 5.00, 1565.84], ["TopMetal2", 3572.92, 1565.84],
+    ["TopMetal2", 5.00, 1655.93], ["TopMetal2", 3572.92, 1655.93], ["TopMetal2", 5.00, 1746.02],
+    ["TopMetal2", 3572.92, 1746.02], ["TopMetal2", 5.00, 1836.11], ["TopMetal2", 3572.92, 1836.11],
+    ["TopMetal2", 5.00, 1926.20], ["TopMetal2", 3572.92, 1926.20], ["TopMetal2", 5.00, 2016.29],
+    ["TopMetal2", 3572.92, 2016.29], ["TopMetal2", 5.00, 2106.38], ["TopMetal2", 3572.92, 2106.38],
+    ["TopMetal2", 5.00, 2196.47], ["TopMetal2", 3572.92, 2196.47], ["TopMetal2", 5.00, 2286.56],
+    ["TopMetal2", 3572.92, 2286.56]
 ]
 sources.VSS = [
-    ["TopMetal2", 5.00, 34.35], ["TopMetal2", 3572.92, 34.35], ["TopMetal2", 5.00, 125.07],
-    ["TopMetal2", 3572.92, 125.07], ["TopMetal2", 5.00, 215.79], ["TopMetal2", 3572.92, 215.79],
-    ["TopMetal2", 5.00, 306.51], ["TopMetal2", 3572.92, 306.51], ["TopMetal2", 5.00, 397.23],
-    ["TopMetal2", 3572.92, 397.23], ["TopMetal2", 5.00, 487.95], ["TopMetal2", 3572.92, 487.95],
-    ["TopMetal2", 5.00, 578.67], ["TopMetal2", 3572.92, 578.67], ["TopMetal2", 5.00, 669.39],
-    ["TopMetal2", 3572.92, 669.39], ["TopMetal2", 5.00, 760.11], ["TopMetal2", 3572.92, 760.11],
-    ["TopMetal2", 5.00, 850.83], ["TopMetal2", 3572.92, 850.83], ["TopMetal2", 5.00, 941.55],
-    ["TopMetal2", 3572.92, 941.55], ["TopMetal2", 5.00, 1032.27], ["TopMetal2", 3572.92, 1032.27],
-    ["TopMetal2", 5.00, 1122.99], ["TopMetal2", 3572.92, 1122.99], ["TopMetal2", 5.00, 1213.71],
-    ["TopMetal2", 3572.92, 1213.71], ["TopMetal2", 5.00, 1304.43], ["TopMetal2", 3572.92, 1304.43],
-    ["TopMetal2", 5.00, 1395.15], ["TopMetal2", 3572.92, 1395.15], ["TopMetal2", 5.00, 1485.87],
-    ["TopMetal2", 3572.92, 1485.87], ["TopMetal2", 5.00, 1576.59], ["TopMetal2", 3572.92, 1576.59],
-    ["TopMetal2", 5.00, 1667.31], ["TopMetal2", 3572.92, 1667.31], ["TopMetal2", 5.00, 1758.03],
-    ["TopMetal2", 3572.92, 1758.03], ["TopMetal2", 5.00, 1848.75], ["TopMetal2", 3572.92, 1848.75],
-    ["TopMetal2", 5.00, 1939.47], ["TopMetal2", 3572.92, 1939.47], ["TopMetal2", 5.00, 2030.19],
-    ["TopMetal2", 3572.92, 2030.19], ["TopMetal2", 5.00, 2120.91], ["TopMetal2", 3572.92, 2120.91],
-    ["TopMetal2", 5.00, 2211.63], ["TopMetal2", 3572.92, 2211.63], ["TopMetal2", 5.00, 2302.35],
-    ["TopMetal2", 3572.92, 2302.35]
+    ["TopMetal2", 5.00, 43.81], ["TopMetal2", 3572.92, 43.81], ["TopMetal2", 5.00, 133.90],
+    ["TopMetal2", 3572.92, 133.90], ["TopMetal2", 5.00, 223.99], ["TopMetal2", 3572.92, 223.99],
+    ["TopMetal2", 5.00, 314.08], ["TopMetal2", 3572.92, 314.08], ["TopMetal2", 5.00, 404.17],
+    ["TopMetal2", 3572.92, 404.17], ["TopMetal2", 5.00, 494.26], ["TopMetal2", 3572.92, 494.26],
+    ["TopMetal2", 5.00, 584.35], ["TopMetal2", 3572.92, 584.35], ["TopMetal2", 5.00, 674.44],
+    ["TopMetal2", 3572.92, 674.44], ["TopMetal2", 5.00, 764.53], ["TopMetal2", 3572.92, 764.53],
+    ["TopMetal2", 5.00, 854.62], ["TopMetal2", 3572.92, 854.62], ["TopMetal2", 5.00, 944.71],
+    ["TopMetal2", 3572.92, 944.71], ["TopMetal2", 5.00, 1034.80], ["TopMetal2", 3572.92, 1034.80],
+    ["TopMetal2", 5.00, 1124.89], ["TopMetal2", 3572.92, 1124.89], ["TopMetal2", 5.00, 1214.98],
+    ["TopMetal2", 3572.92, 1214.98], ["TopMetal2", 5.00, 1305.07], ["TopMetal2", 3572.92, 1305.07],
+    ["TopMetal2", 5.00, 1395.16], ["TopMetal2", 3572.92, 1395.16], ["TopMetal2", 5.00, 1485.25],
+    ["TopMetal2", 3572.92, 1485.25], ["TopMetal2", 5.00, 1575.34], ["TopMetal2", 3572.92, 1575.34],
+    ["TopMetal2", 5.00, 1665.43], ["TopMetal2", 3572.92, 1665.43], ["TopMetal2", 5.00, 1755.52],
+    ["TopMetal2", 3572.92, 1755.52], ["TopMetal2", 5.00, 1845.61], ["TopMetal2", 3572.92, 1845.61],
+    ["TopMetal2", 5.00, 1935.70], ["TopMetal2", 3572.92, 1935.70], ["TopMetal2", 5.00, 2025.79],
+    ["TopMetal2", 3572.92, 2025.79], ["TopMetal2", 5.00, 2115.88], ["TopMetal2", 3572.92, 2115.88],
+    ["TopMetal2", 5.00, 2205.97], ["TopMetal2", 3572.92, 2205.97], ["TopMetal2", 5.00, 2296.06],
+    ["TopMetal2", 3572.92, 2296.06]
 ]
 
 [files]
