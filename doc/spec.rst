@@ -766,7 +766,7 @@ Top outline
 ~~~~~~~~~~~
 
 The die is 3:2. Its height is the south band, four lanes, three plain
-channels and a margin of 4 rows above lane 3. Its width is 1.5 times the
+channels and a margin of 5 rows above lane 3. Its width is 1.5 times the
 height on the site grid. The census column stands at the east edge of the
 core, and the report builder's strip takes what the west strip, the lanes,
 the channel east of the lanes and the column leave.
@@ -779,16 +779,16 @@ the channel east of the lanes and the column leave.
      - y (um)
    * - South band
      - 0 to 3,577.92
-     - 0 to 226.80 (60 rows)
+     - 0 to 234.36 (62 rows)
    * - West strip
      - 0 to 90.24
      - whole height
    * - Lane K (K = 0 to 3), R0
      - 90.24 to 2,292.00
-     - 226.80 + 544.32 K, 510.30 high
+     - 234.36 + 540.54 K, 510.30 high
    * - Plain channel above lanes 0 to 2
      - 90.24 to 2,292.00
-     - 34.02 high (9 rows)
+     - 30.24 high (8 rows)
    * - Channel east of the lanes
      - 2,292.00 to 2,362.08
      - whole height, no rows
@@ -803,16 +803,26 @@ the channel east of the lanes and the column leave.
      - banks 784.48 x 191.34
    * - Margin above lane 3
      - 90.24 to 2,292.00
-     - 15.12 high
+     - 18.90 high
 
-The die is 226.80 + 4 x 510.30 + 3 x 34.02 + 15.12 = 2,385.18 um high and
+The die is 234.36 + 4 x 510.30 + 3 x 30.24 + 18.90 = 2,385.18 um high and
 3,577.92 um wide. Census pair K has a 132.30 um logic channel (35 rows)
 centred on lane K on the row grid, bank 2K+1 above it (R0, pins down) and
-bank 2K below it (MX, pins up). A pair is 514.98 um high, so 29.34 um of the
-544.32 um lane pitch stays between pairs, and those gaps hold no logic. The
+bank 2K below it (MX, pins up). A pair is 514.98 um high, so 25.56 um of the
+540.54 um lane pitch stays between pairs, and those gaps hold no cells. The
 census banks keep 5 um of keep-out. The top's cells are placed at a target
-density of 0.40, and the report builder's registers get 20 free sites on
+density of 0.40, and the report builder's registers get 12 free sites on
 each side.
+
+The global router divides the die into gcells of 7.2 um from its south-west
+corner, and a lane's clock pin lies on the lane's south edge. Where the lane
+covers more than half of the gcell row that holds that edge, the router
+closes Metal2 and Metal4 between that row and the one below it, and reaches
+the pin on TopMetal1 alone, whose two tracks there the top's clock trunk
+over the lane may also need. The south band of 62 rows and the lane pitch
+of 143 rows put the lanes' south edges 3.96, 4.50, 5.04 and 5.58 um above a
+gcell boundary, so that each lane covers less than half of that row and its
+clock pin is reached from the channel below it.
 
 Routing room of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -836,7 +846,11 @@ The floorplan is drawn so that little has to cross a bank north to south:
   Every bank has its data pins at the same x, so the tree, left to the
   placer, ran upright over the banks. Its cells, found back from the
   response register, are held in the census read corridor, and each
-  engine's bits reach it along its pair channel.
+  engine's bits reach it along its pair channel. The tree's first level
+  mostly joins the two engines of one pair (54 of the 64 bits in each
+  pair). A cell whose inputs all come from one pair's engines is placed
+  with that pair instead of in the corridor, so that one net a bit leaves
+  the pair channel rather than one from each engine.
 * A net that reaches more than one bank pair, such as the host parser's
   request broadcast or a lane's census update, gets a buffer for each pair
   but the driver's own, at the west end of that pair's channel in the strip.
@@ -844,8 +858,14 @@ The floorplan is drawn so that little has to cross a bank north to south:
   These buffers are kept through the placement and clock-tree repairs and
   the global route; the post-route repair may size them or take some out.
 * An engine's logic stays in its pair channel at its banks' pins. The gaps
-  between pairs hold no logic, so no engine cell reaches its bank over the
-  bank, and the pair channels have the room.
+  between pairs hold no cells, so no engine cell reaches its bank over the
+  bank, and the pair channels have the room. The bank-pair split above runs
+  again after the placement repair, whose buffer trees can join pairs.
+* Before the clock tree, the timing repair sizes cells and adds no
+  buffers. Sizing alone leaves +0.9 ns of setup there. The buffering that
+  followed it took out 914 buffers and put in 994 for +1.1 ns, most of them
+  on the report builder's queue nets in the strip, where they took upright
+  tracks.
 
 The channel east of the lanes holds their east pins and the trunks of the
 configuration bus, and has no rows, which keeps repair buffers out of it.
@@ -873,6 +893,12 @@ TopMetal1 0), from the congestion map (``make top-congestion``):
      - 0
    * - Release 1.1, lane repaired to its layout margins
      - 9,140
+     - 0
+   * - Release 1.3, lane of release 1.0
+     - 2,385
+     - 0
+   * - Release 1.3, lane repaired to its layout margins
+     - 2,518
      - 0
 
 Lane port budgets
@@ -1024,18 +1050,18 @@ Power
        and crossing the lanes' TopMetal1 pins; Metal1 rails and TopMetal1
        straps in the top's own regions; Metal5 straps over the census banks
 
-The top's TopMetal2 straps come in pairs, VDD below VSS, 6 um wide and 6 um
-apart. The pairs repeat every 90.72 um, a sixth of the lane pitch of
-544.32 um, and one pair is centred in each 34.02 um channel between two
-lanes, 8.01 um from both lane edges. The census bank pairs repeat at the
+The top's TopMetal2 straps come in pairs, VDD below VSS, 4.5 um wide and
+5 um apart. The pairs repeat every 90.09 um, a sixth of the lane pitch of
+540.54 um, and one pair is centred in each 30.24 um channel between two
+lanes, 8.12 um from both lane edges. The census bank pairs repeat at the
 lane pitch as well, so every strap lies wholly inside a lane or census bank,
-or wholly between them, at least 5 um from every block edge, and each of its
-crossings with a block's TopMetal1 straps carries a whole via. Every lane
-sees the same crossings, with VDD at 67.71, 158.43, 249.15, 339.87 and
-430.59 um above its south edge and VSS 12 um above each. Each census bank
-carries two pairs, and each bank pair channel and each gap between pairs
-one. The rows above bank 7 are 9 um high, under the 20 um that gets a strap
-of its own.
+or wholly between them, at least 5 um from every block edge (5.78 um in the
+25.56 um gaps between bank pairs), and each of its crossings with a block's
+TopMetal1 straps carries a whole via. Every lane sees the same crossings,
+with VDD at 70.22, 160.31, 250.40, 340.49 and 430.58 um above its south
+edge and VSS 9.5 um above each. Each census bank carries two pairs, and
+each bank pair channel and each gap between pairs one. The rows above
+bank 7 are 12.78 um high, under the 20 um that gets a strap of its own.
 
 The west and east ends of the straps, at x = 0 and x = 3,577.92 um, are the
 top's supply pins:
@@ -1047,11 +1073,11 @@ top's supply pins:
      - Centre y (um)
      - Width (um)
    * - VDD
-     - 22.35 + 90.72 k, k = 0 to 25
-     - 6
+     - 34.31 + 90.09 k, k = 0 to 25
+     - 4.5
    * - VSS
-     - 34.35 + 90.72 k, k = 0 to 25
-     - 6
+     - 43.81 + 90.09 k, k = 0 to 25
+     - 4.5
 
 The drops of the two levels add, so the 3% static IR-drop limit is split as
 2.0% inside a lane and 1.0% in the top's grid. TopMetal2 lines wider than

@@ -12,10 +12,10 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Before the tree the repair sizes cells and adds no buffers. Allowed to
-# buffer, it put about 1,100 buffers on paths that already met, most of them
-# on the report builder's queue nets in the strip beside the lanes, and
-# pushed the slack to +1.1 ns; sizing alone meets timing there.
+# Before the tree the timing repair sizes cells and adds no buffers. Sizing
+# alone leaves +0.9 ns; the buffering that followed it rebuilt about a
+# thousand buffers for +1.1 ns, most of them on the report builder's queue
+# nets in the strip beside the lanes, where they took the upright tracks.
 repair_timing -setup -skip_buffering -skip_buffer_removal
 
 # the repair's buffer trees can join bank pairs again
