@@ -105,6 +105,7 @@ set sram_hold_margin 0.1
 set setup_margin 0.0
 set hold_margin 0.03
 set hold_buffer_percent 10
+set port_buffer_cell sg13g2_buf_4
 
 # routing
 # Over the census banks TopMetal1 is the only upright layer, so it keeps no
