@@ -280,3 +280,42 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - The top chains such a strip one side of the lanes after the other.
      - ``make check-scan``; the long scan nets counted in
        ``runs/top_routing_room.rst``
+   * - 29
+     - Three of the four lanes covered more than half of the gcell row that
+       holds their south edge, so the global router reached their clock
+       pins on TopMetal1 alone, over two tracks that the top's clock trunk
+       across the lane could also need; with a tenth of each layer held
+       back, that edge was over capacity under lane 1.
+     - medium
+     - Lane pitch of 143 rows and a south band of 62 rows, so that every
+       lane's south edge lies 3.96 to 5.58 um above a gcell boundary.
+     - the top's global-route stage in cases a, b and c
+       (``runs/top_routing_room.rst``)
+   * - 30
+     - The census read tree's first-level gates, each joining the two
+       engines of one pair, stood in the read corridor, so both engines'
+       bits crossed the pair channel's west end, whose horizontal tracks ran
+       out with a tenth of each layer held back.
+     - medium
+     - A tree cell whose inputs all come from one pair is placed with that
+       pair.
+     - the top's global-route stage in case c (``runs/top_routing_room.rst``)
+   * - 31
+     - The top's placement repair rebuilt about a thousand buffers on paths
+       that already met after sizing, most of them on the report builder's
+       queue nets, and left the case b global route with an edge over
+       capacity, which stops the flow.
+     - medium
+     - The placement repair sizes cells only; setup is met after the tree
+       and repaired to its margin after routing.
+     - the top's sign-off; the global-route stage in case b
+   * - 32
+     - In a release candidate the top's ``rst_n`` net ran 735 um from its pin
+       to a second load, and the hand-off's Liberty, written without the
+       chip's driver, read that input's setup 0.017 ns off flat timing, over
+       the 0.01 ns that the hand-off allows.
+     - low
+     - An input of the top whose net reaches more than one load gets one
+       buffer at its pin at the end of the global-route stage.
+     - ``make handoff``: the top's Liberty against flat timing at every port
+       group

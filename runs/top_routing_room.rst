@@ -356,8 +356,180 @@ that edge is one track over. The lanes' bottoms lie 3.6, 0.72, 5.04 and
 2.16 um above a gcell boundary, and with the lane pitch of 544.32 um no
 shift of the lanes brings every lane's pin gcell under 80%.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the floorplan and the placement at three causes that
+the maps of release 1.2 and the trials below traced. The lane is release
+1.2's, byte for byte. Maps and reports are ``runs/congestion/r13_*``.
+
+Lane clock pins. A lane's clock pin lies on its south edge, and the global
+router's gcells are 7.2 um square from the die's corner. Where a lane covers
+more than half of the gcell row that holds its south edge, the router closes
+Metal2 and Metal4 between that row and the one below it (15 of 15 tracks
+held back), and the pin is reached on TopMetal1 alone. In release 1.2 that
+was so for lanes 0, 1 and 3, whose south edges lay 3.60, 0.72 and 2.16 um
+above a gcell boundary, and the clock leaf of each took one of TopMetal1's
+two tracks there. Where the top's clock trunk crossed the lane at the same
+place, the edge was over capacity in case c: under lane 1 in 2 of 4
+placement seeds of release 1.2. The lane pitch is now 143 rows (channels of
+30.24 um) and the south band 62 rows, so the lanes' south edges lie 3.96,
+4.50, 5.04 and 5.58 um above a boundary, and every clock pin has 6 Metal2
+and 12 Metal4 tracks across that edge. The die is unchanged. The gaps
+between bank pairs shrink to 25.56 um with the pitch, so the TopMetal2 pairs
+are 4.5 um wide and 5 um apart to fit them.
+
+Pair channels. With the pin edge mended, four of five trial runs of case c
+still had three or four edges over capacity at the west ends of the pair
+channels, horizontal, at x = 2,779 to 2,794 um. In one such run, 258 nets crossed pair 1's channel at
+x = 2,815 um on 18 gcell rows, about 130 of them engine read bits on their
+way west to the read corridor and 42 pair feeds on their way east. The read
+tree's first level joins the two engines of one pair for 54 of the 64 bits
+of each pair, and those gates stood in the corridor. A cell of the tree
+whose inputs all come from one pair is now placed with that pair (300 of the
+tree's 690 cells), and one net a bit leaves the channel. In the trials
+that followed, a few runs of case c had one or two edges there.
+
+Placement repair. Before the clock tree, sizing alone leaves +0.904 ns of
+setup (case b). The timing repair then took out 914 buffers and put in 994
+for +1.145 ns, most of them on the report builder's queue nets in the strip.
+On the release 1.3 floorplan with that buffering, case b started global
+routing 3,677 tracks over, reported 94% as its tightest area and left 1
+edge over capacity, which stops the flow. Without it: 2,518 tracks, 91% and
+no edge. The repair now sizes only; the bank-pair split runs again after it,
+and the gaps between pairs are closed to every cell, repair buffers
+included.
+
+Register spacing. With the changes above, the report builder's registers
+20 sites apart left a tightest area of 92 to 93% in case a over four seeds.
+At 12 sites the top's wire is 3 to 4% shorter over the same seeds, and case
+a reads 89% with the flow's seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edges over capacity at the end
+     - Router's tightest area
+     - First-route overflow (tracks on edges)
+     - Wire length (um)
+     - Detailed-route violations
+   * - a
+     - 0
+     - 89%, (2,534.4, 1,022.4) to (2,563.2, 1,051.2)
+     - 2,385 on 1,669
+     - 2,634,461
+     - 0
+   * - b
+     - 0
+     - 91%, (2,534.4, 1,022.4) to (2,563.2, 1,051.2)
+     - 2,518 on 1,765
+     - 2,636,739
+     - 0
+   * - c
+     - 1, upright at (2,505.6, 1,036.8)
+     - 86%
+     - 6,138 on 3,912
+     - 2,653,728
+     - not routed
+
+By the maps, the upright edges at 90% or more in case a fell from 1,590 in
+release 1.2 to 562, and in the report builder's strip from 1,224 to 370.
+
+The flow places with the placer's first seed. Drawn with seeds 2 and 3,
+the same flow gives a different spread of the queue, and the figures move
+as much as most of the trials below. Both releases over the same seeds
+(release 1.3 without the inputs' pin buffers, which come after the first
+route and left seed 1's figures unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Release 1.2, case a
+     - Release 1.2, case c
+     - Release 1.3, case a
+     - Release 1.3, case c
+   * - 1 (the flow's)
+     - 95%, 0 edges
+     - 1 edge
+     - 89%, 0 edges
+     - 1 edge
+   * - 2
+     - 94%, 0 edges
+     - 3 edges
+     - 95%, 0 edges
+     - 2 edges
+   * - 3
+     - 96%, 1 edge
+     - 1 edge
+     - 99%, 0 edges (over bank 4)
+     - 4 edges
+
+Tried at global route and dropped, on release 1.3's floorplan, cases a and
+c over two to four seeds (case a as tightest area and edges, case c as
+edges). The last two rows ran with one seed, before the read tree's change,
+and the queue array with the placement repair's buffering:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Case a
+     - Case c
+   * - Registers 20 sites apart, repair without buffering
+     - 92 to 93%, 0 or 1 edge
+     - 0 to 1
+   * - The same, the queue's gates padded by 1 site
+     - 89 to 92%, 0 or 1 edge
+     - 1 to 2
+   * - The same, with the channel east of the lanes 35.04 um wide
+     - 89 to 90%, 0 edges
+     - 1 to 4
+   * - The queue's gates padded by 2 sites, repair with buffering
+     - 89 to 93%, 0 or 1 edge
+     - 2 to 10
+   * - Registers 8, 16 or 30 sites apart
+     - 93 to 96%, 0 to 2 edges
+     - 1 to 19
+   * - Registers 12 sites apart with gates padded by 1 site, or the
+       channel east of the lanes 35.04 um wide
+     - 90 to 99%, 0 or 1 edge
+     - 2 to 6
+   * - Placement density 0.30 or 0.35 in place of 0.40
+     - 90 to 95%, 0 to 5 edges
+     - 1 to 42, at lane 0's south-east corner
+   * - The queue's registers as an array (as in release 1.2's trials),
+       20 sites apart otherwise
+     - 92 to 96%, 0 to 2 edges
+     - 10 to 78
+   * - The queue held in a region 500 um tall across the strip
+     - 112 to 125%, 299 to 866 edges
+     -
+   * - No buffering in global placement
+     - 94 to 112%, 0 to 2 edges
+     - 2 to 17, at the pair channels
+   * - The placer's buffers taken out of the strip
+     - 89 to 95%, 0 to 2 edges
+     - 1 to 3
+   * - TopMetal1 closed over the banks
+     - 97%, at lane 0's south-east corner
+     - 4
+   * - A read corridor of 75 or 90 um
+     - 91%, 3 edges
+     - 11 and 12 or more
+
 Open
 ----
+
+* Case c leaves 1 edge over capacity, one track, upright in the report
+  builder's strip at (2,505.6, 1,036.8), between the queue's gates. With
+  placement seeds 2 and 3 it leaves 2 and 4, all in the strip.
+* The tightest area of case a is 89% with the flow's seed and 95 and 99%
+  with seeds 2 and 3, in the strip and over bank 4.
+* The post-route repair still sizes or removes pair buffers.
+
+Release 1.2's open items, for the record:
 
 * Case c leaves 1 edge over capacity, one track, upright in the report
   builder's strip at (2,491.2, 1,015.2). In other placements of the same
