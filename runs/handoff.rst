@@ -580,6 +580,25 @@ insertion check at both corners (3.620 and 1.425 ns, skew 0.338 and
 0.174 ns). All 23 views read back with no warning or error, and the
 ``MANIFEST`` names commit 3ebb9c7 with a clean tree (``release_1.2.rst``).
 
+Release 1.3
+-----------
+
+The release 1.3 candidate 7ab3e11 signed off, but ``make handoff`` failed at
+one comparison: the top's Liberty read ``rst_n``'s setup 0.0174 ns (slow)
+and 0.0171 ns (fast) off flat timing, over the tolerance of 0.01 ns. Its
+placement had left ``rst_n`` driving two loads, one beside the pin and one
+735 um east of it along the south band, so the pin's own net was long, and
+the model, written without the chip's driver, times that net otherwise than
+flat timing does. The global-route stage now gives an input of the top
+whose net reaches more than one load a buffer at its pin for all of them
+(``rst_n`` and ``scan_en`` in this layout). In release 1.3, a70227e,
+``rst_n`` is 0.004 ns off at slow and 0.003 ns at fast, every group but
+``scan_out`` is within 0.006 ns, and ``scan_out`` is 0.009 ns at slow
+(largest bit 0.0118 ns at ``scan_out[10]``). The clock report equals the
+project's insertion check at both corners (3.336 and 1.334 ns, skew 0.392
+and 0.196 ns). All 23 views read back with no warning or error, and the
+``MANIFEST`` names commit a70227e with a clean tree (``release_1.3.rst``).
+
 Open
 ----
 

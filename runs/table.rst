@@ -272,3 +272,54 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 530,164, top 289,954 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of 3ebb9c7
+       (release 1.2: lane views on sign-off's parasitics, the top's Liberty
+       with the lanes flat, scan strips split at the lanes), record
+       committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes, 23 views read back and every comparison within
+       0.01 ns
+     - lane +0.039, top +0.845
+     - 0
+     - lane +0.067, top +0.136
+     - 0
+     - 0
+     - lane 530,164, top 287,804 (cells)
+   * - ``make signoff SIGNOFF_ARGS=--record`` of 98b0542 (lanes on the
+       router's gcell grid, pair-local read gates, placement repair by
+       sizing, registers 12 sites apart)
+     - lane ``SIGNOFF PASS``; top ``SIGNOFF FAIL`` on ``ir`` alone: the
+       drop sources of the sign-off configuration lay at the old strap
+       positions, on no wire; moved to the straps in 85bb539
+     - lane +0.039, top +0.788
+     - 0
+     - lane +0.067, top +0.130
+     - 0
+     - 0
+     - top 284,835 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of 7ab3e11,
+       record committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes; ``make handoff`` fails: the top's Liberty reads
+       ``rst_n``'s setup 0.017 ns off flat timing at both corners, over the
+       0.01 ns tolerance, its net running 735 um from the pin to a second
+       load; a buffer at the pin in c0af124
+     - lane +0.039, top +0.788
+     - 0
+     - lane +0.067, top +0.130
+     - 0
+     - 0
+     - lane 530,164, top 284,835 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of a70227e
+       (release 1.3: lanes on the router's gcell grid, pair-local read
+       gates, placement repair by sizing, registers 12 sites apart, inputs
+       buffered at their pins), record committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes, 23 views read back and every comparison within
+       0.01 ns
+     - lane +0.039, top +0.628
+     - 0
+     - lane +0.067, top +0.130
+     - 0
+     - 0
+     - lane 530,164, top 284,881 (cells)
