@@ -432,10 +432,24 @@ endef
 
 $(foreach run,$(CENSUS_PIN_RUNS),$(eval $(call census_pin_rules,$(run))))
 
+# antennas across the lanes' edges, which the abstracts hide from the layout
+# tool's check and from sign-off's: a stricter copy of the kit's deck, written
+# at run time, on the top's GDS with the lanes merged in, and first on a
+# layout built to break the rule, which must fail it
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+check-antenna-strict:
+	@mkdir -p $(CHECKS_OUT)/antenna_probe
+	klayout -zz -r checks/antenna_probe.py -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    -rd out=$(CHECKS_OUT)/antenna_probe/antenna_probe.gds
+	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_DECK) --gds $(CHECKS_OUT)/antenna_probe/antenna_probe.gds \
+	    --top antenna_probe --work $(CHECKS_OUT)/antenna_probe --threads $(THREADS) --expect-fail
+	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_DECK) --gds $(plh_top_DIR)/final.gds --top plh_top \
+	    --work $(CHECKS_OUT)/antenna_plh_top --threads $(THREADS)
+
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
-    check-census check-census-pins
+    check-census check-census-pins check-antenna-strict
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
-    check-reset check-census check-census-pins
+    check-reset check-census check-census-pins check-antenna-strict
 
 # tables of doc/integration.rst from a signed-off build, which TABLES_FROM
 # names as the document cites it; make checks times only the slow and fast
