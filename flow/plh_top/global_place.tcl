@@ -131,7 +131,7 @@ foreach inst $tree {
 }
 puts "census read corridor: [expr {[llength $tree] - $with_pairs}] cells in [join $corridor {, }] um, $with_pairs placed with their pair"
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
 
 split_pair_nets
 keep_planned_cells

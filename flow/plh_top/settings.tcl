@@ -77,6 +77,18 @@ set census_strap_offset 6.0
 # event buses from all four lanes meet at its queue. Spread wider, the queue
 # ran taller along the strip, and its own nets took the upright tracks.
 set place_density 0.40
+
+# The placer swells cells where its estimate of the routes passes this share
+# of each gcell's tracks. At its default of 1.0 it let the queue's gates fill
+# the strip to the router's full capacity: its last estimate put the top 5%
+# of upright edges at 0.91 of it, and the global route then found the
+# tightest windows at 88 to 99% over five placement seeds. The top is to
+# leave a tenth of every layer's tracks free (the reserve case of
+# runs/top_routing_room.rst), which takes about 15% of the upright and of
+# the horizontal tracks that the adjustments below leave, so the placer aims
+# at 0.8: 0.85, less a margin for its estimate, whose worst 1% of edges ended
+# 3 to 9% over its target.
+set routability_target 0.8
 set padded_cells u_report.*
 set padding_sites 12
 # corridor for the census read tree, west of the column
