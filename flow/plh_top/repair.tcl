@@ -28,7 +28,7 @@ buffer_ports -inputs
 detailed_placement
 
 # the detailed placer's annealing pass, for wire length, timing and room for
-# routes; it shortens the top's wire by about 3.5%, most of it in the strip
+# routes; it shortens the top's wire at global route by about 3%
 improve_placement
 check_placement
 
