@@ -319,3 +319,24 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        buffer at its pin at the end of the global-route stage.
      - ``make handoff``: the top's Liberty against flat timing at every port
        group
+   * - 33
+     - The top's placer swelled cells for room only where its estimate of
+       the routes passed all of a gcell's tracks, so it left the report
+       builder's strip as full as the global router can fill it; with a
+       tenth of each layer held back, one upright edge there stayed a track
+       over capacity.
+     - medium
+     - The placer aims at 0.8 of the tracks, and the placement repair ends
+       with the detailed placer's annealing pass.
+     - the top's global-route stage in cases a, b and c and over five
+       placement seeds (``runs/top_routing_room.rst``)
+   * - 34
+     - The lanes' abstracts give the top no gate or diffusion below their
+       pins, so the layout tool's antenna check and sign-off's judge the
+       nets across a lane's edge without them, and the kit's deck counts a
+       net as protected by any driver's diffusion on it.
+     - low
+     - A stricter copy of the kit's deck, in which only a diode joined below
+       the layer judged protects a gate, runs on the top's GDS with the
+       lanes merged in; no change to the layout was needed.
+     - ``make check-antenna-strict`` (and its probe layout, which fails it)

@@ -866,6 +866,11 @@ The floorplan is drawn so that little has to cross a bank north to south:
   followed it took out 914 buffers and put in 994 for +1.1 ns, most of them
   on the report builder's queue nets in the strip, where they took upright
   tracks.
+* The placer swells cells where its estimate of the routes passes 0.8 of a
+  gcell's tracks rather than all of them: the reserve case holds back about
+  15% of the tracks that the layer adjustments leave, and the estimate runs
+  a few percent over its aim. The placement repair ends with the detailed
+  placer's annealing pass, for wire length and room for routes.
 
 The channel east of the lanes holds their east pins and the trunks of the
 configuration bus, and has no rows, which keeps repair buffers out of it.
@@ -899,6 +904,12 @@ TopMetal1 0), from the congestion map (``make top-congestion``):
      - 0
    * - Release 1.3, lane repaired to its layout margins
      - 2,518
+     - 0
+   * - Release 1.4, lane of release 1.0
+     - 2,368
+     - 0
+   * - Release 1.4, lane repaired to its layout margins
+     - 2,447
      - 0
 
 Lane port budgets
