@@ -32,11 +32,14 @@ def fail(message):
     sys.exit(f"antenna check FAIL: {message}")
 
 
-deck_path = pathlib.Path(args.kit_deck)
+# the deck opens its input and writes its report relative to its own folder,
+# so every path it gets is absolute
+deck_path = pathlib.Path(args.kit_deck).resolve()
 if not deck_path.is_file():
     fail(f"no deck at {deck_path}")
-if not pathlib.Path(args.gds).is_file():
-    fail(f"no layout at {args.gds}")
+gds = pathlib.Path(args.gds).resolve()
+if not gds.is_file():
+    fail(f"no layout at {gds}")
 text = deck_path.read_text()
 
 # Each edit must match exactly once in the kit's deck.
@@ -62,7 +65,7 @@ if len(folder) != 1:
 lines[folder[0]] = f"  script_dir = '{deck_path.parent}'"
 text = "\n".join(lines)
 
-work = pathlib.Path(args.work)
+work = pathlib.Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 deck = work / "antenna_strict.drc"
 report = work / "antenna.lyrdb"
@@ -70,7 +73,7 @@ log = work / "antenna.log"
 deck.write_text(text)
 report.unlink(missing_ok=True)
 
-command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
            "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
 with open(log, "w") as file:
     result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
@@ -98,7 +101,7 @@ for item in (items if items is not None else []):
     name = (item.findtext("category") or "").strip("'")
     counts[name] = counts.get(name, 0) + 1
 total = sum(counts.values())
-print(f"antenna check of {args.top} in {args.gds}: {expected} rules run, {total} markers")
+print(f"antenna check of {args.top} in {gds}: {expected} rules run, {total} markers")
 for name in sorted(counts):
     print(f"  {name}: {counts[name]}")
 
