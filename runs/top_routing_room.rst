@@ -519,15 +519,147 @@ and the queue array with the placement repair's buffering:
      - 91%, 3 edges
      - 11 and 12 or more
 
+Release 1.4
+-----------
+
+Release 1.4 changes two steps of the top's placement; the floorplan, the
+lane and the rest of the flow are release 1.3's. Maps and reports are
+``runs/congestion/r14_*``.
+
+Release 1.3's case c ended its global route with one edge one track over,
+at (2,505.6, 1,036.8) um: 18 routes where a tenth held back leaves 17. All
+three upright layers were full for four gcells round it, and Metal3 too;
+of the 18 nets, 10 ran over 150 um upright through it, among them four
+inverters' outputs to gates 180 to 290 um north and two chains of the
+placer's buffers 730 and 800 um long, past the queue's gates to the south
+band. The window's cell density was 24%, under the placer's target of 0.40,
+so the density target does not spread the queue: only the placer's room for
+routes acts there. The placer swells cells where its own estimate of the
+routes passes a share of the tracks, 1.0 by default, and in its last round
+that estimate put the top 5% of upright edges at 0.91 of the tracks and
+the top 1% of all edges at 1.04 to 1.09 of its target. It therefore left
+the strip as full as the router can fill it, and case c, which takes about
+15% of the upright and of the horizontal tracks that the adjustments
+leave, had nowhere to go. Giving the router all its rounds
+(``-congestion_iterations 50``, which turns its early end off) changed
+nothing: it stopped after round 6 with the same edge.
+
+* The placer aims at 0.8 of the tracks: the 0.85 that case c leaves, less a
+  margin for its estimate, whose worst 1% ended 3 to 9% over its target.
+  Its last estimate of the top 5% of upright edges is then 0.80 to 0.86.
+* The placement repair ends with the detailed placer's annealing pass,
+  which the top's flow did not run. It moves cells for wire length, timing
+  and room for routes, and shortens the top's wire at global route by 2.7
+  to 3.5% in case a over the five seeds below (2,565,955 against
+  2,657,889 um with the flow's seed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edges over capacity at the end
+     - Router's tightest area
+     - First-route overflow (tracks on edges)
+     - Wire length (um)
+     - Detailed-route violations
+   * - a
+     - 0
+     - 83%, (2,404.8, 403.2) to (2,433.6, 432.0)
+     - 2,368 on 1,703
+     - 2,565,955
+     - 0
+   * - b
+     - 0
+     - 85%, (2,462.4, 720.0) to (2,491.2, 748.8)
+     - 2,447 on 1,711
+     - 2,563,032
+     - 0
+   * - c
+     - 0
+     - 83%, (2,462.4, 648.0) to (2,491.2, 676.8)
+     - 5,505 on 3,702
+     - 2,579,988
+     - not routed
+
+Case a is the release flow on release 1.0's lane views, case c the same
+with ``TOP_ROUTE_RESERVE=0.1``, and case b the release build. In case a,
+upright edges at 90% or more fell from 562 to 489, and in the report
+builder's strip from 370 to 313. Case a's detailed routing and post-route
+repair ended with no routing or antenna violation.
+
+Over five placement seeds, against release 1.3 (cases a and c, the same
+flow with the placer's seed changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Release 1.3, case a
+     - Release 1.3, case c
+     - Release 1.4, case a
+     - Release 1.4, case c
+   * - 1 (the flow's)
+     - 89%, 0 edges
+     - 1 edge
+     - 83%, 0 edges
+     - 0 edges
+   * - 2
+     - 95%, 0 edges
+     - 2 edges
+     - 90%, 0 edges
+     - 0 edges
+   * - 3
+     - 99%, 0 edges
+     - 4 edges
+     - 94%, 0 edges
+     - 1 edge, at (2,505.6, 950.4)
+   * - 4
+     - 92%, 0 edges
+     - 5 edges
+     - 88%, 0 edges
+     - 0 edges
+   * - 5
+     - 88%, 0 edges
+     - 0 edges
+     - 84%, 0 edges
+     - 0 edges
+
+Tried at global route and dropped, over seeds 1 to 3 (the third row over
+five):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Case a
+     - Case c
+   * - The placer given the router's layer adjustments (without the
+       reserve), so that it judges room against the same tracks
+     - 101%, 98%, 94%
+     - 11, 8 and 3 edges
+   * - The placer aiming at 0.9 of the tracks
+     - 91%, 97%, 97%
+     - 3, 1 and 0 edges
+   * - The placer aiming at 0.8, without the annealing pass
+     - 80%, 87%, 98%, 87%, 81%
+     - 0, 1, 1, 0 and 1 edges
+
 Open
 ----
+
+* With placement seed 3, case c leaves 1 edge over capacity in the report
+  builder's strip, and case a's tightest area is 94%. With the flow's seed
+  and seeds 2, 4 and 5 there is no edge over capacity and case a reads 83
+  to 90%.
+* The post-route repair still sizes or removes pair buffers.
+
+Release 1.3's open items, for the record:
 
 * Case c leaves 1 edge over capacity, one track, upright in the report
   builder's strip at (2,505.6, 1,036.8), between the queue's gates. With
   placement seeds 2 and 3 it leaves 2 and 4, all in the strip.
 * The tightest area of case a is 89% with the flow's seed and 95 and 99%
   with seeds 2 and 3, in the strip and over bank 4.
-* The post-route repair still sizes or removes pair buffers.
 
 Release 1.2's open items, for the record:
 
