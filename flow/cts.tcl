@@ -15,6 +15,34 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_b
     -max_skew $cts_max_skew {*}$cts_options
 report_clock_skew -digits 3
 
+# Where a level sets clock_entry_cell (the top), the clock pin drives one
+# buffer of that cell at the pin, and it drives the tree's root. The tree
+# builder places the root where its first level balances, which in one
+# placement of the top stood 450 um from the pin: the chip's driver then
+# drove that wire, and the block's timing model, written without the
+# chip's driver, read the clock up to 0.012 ns off flat timing.
+if {[info exists clock_entry_cell]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster $clock_entry_cell]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [get_full_name $source]
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                error "clock port $port drives nothing"
+            }
+            set box [[$block findBTerm $port] getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            set entry [insert_buffer -buffer_cell $clock_entry_cell -load_pins $loads \
+                -location [list [microns $x] [microns $y]] -buffer_name clock_entry -net_name clock_entry]
+            set_dont_touch $entry
+            puts "clock entry buffer at $port: [get_full_name $entry] before [llength $loads] loads"
+        }
+    }
+}
+
 # budgets from the mean arrival of the tree
 read_clocked_sdc
 estimate_parasitics -placement

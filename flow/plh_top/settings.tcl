@@ -112,6 +112,7 @@ set cts_max_skew 0.3
 # tree's root through a chain of size-2 inverters, 2.3 ns of the 4.8 ns of
 # insertion; the root gets the kit's strongest buffer.
 set cts_options {-root_buf sg13g2_buf_16}
+set clock_entry_cell sg13g2_buf_16
 set sram_clock_pins {u_census*/A_CLK}
 set sram_hold_margin 0.1
 set setup_margin 0.0
