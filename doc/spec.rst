@@ -906,10 +906,10 @@ TopMetal1 0), from the congestion map (``make top-congestion``):
      - 2,518
      - 0
    * - Release 1.4, lane of release 1.0
-     - 2,368
+     - 2,324
      - 0
    * - Release 1.4, lane repaired to its layout margins
-     - 2,447
+     - 2,559
      - 0
 
 Lane port budgets
