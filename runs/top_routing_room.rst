@@ -523,8 +523,9 @@ Release 1.4
 -----------
 
 Release 1.4 changes two steps of the top's placement; the floorplan, the
-lane and the rest of the flow are release 1.3's. Maps and reports are
-``runs/congestion/r14_*``.
+lane and the rest of the flow are release 1.3's but for a clock entry
+buffer at the top's clock pin (``runs/release_1.4.rst``), which the figures
+below include. Maps and reports are ``runs/congestion/r14_*``.
 
 Release 1.3's case c ended its global route with one edge one track over,
 at (2,505.6, 1,036.8) um: 18 routes where a tenth held back leaves 17. All
@@ -564,31 +565,36 @@ nothing: it stopped after round 6 with the same edge.
      - Detailed-route violations
    * - a
      - 0
-     - 83%, (2,404.8, 403.2) to (2,433.6, 432.0)
-     - 2,368 on 1,703
-     - 2,565,955
+     - 83%, (2,534.4, 820.8) to (2,563.2, 849.6)
+     - 2,324 on 1,693
+     - 2,564,500
      - 0
    * - b
      - 0
-     - 85%, (2,462.4, 720.0) to (2,491.2, 748.8)
-     - 2,447 on 1,711
-     - 2,563,032
+     - 84%, (2,462.4, 720.0) to (2,491.2, 748.8)
+     - 2,559 on 1,737
+     - 2,562,268
      - 0
    * - c
      - 0
-     - 83%, (2,462.4, 648.0) to (2,491.2, 676.8)
-     - 5,505 on 3,702
-     - 2,579,988
+     - 85%, (2,462.4, 648.0) to (2,491.2, 676.8)
+     - 5,491 on 3,770
+     - 2,580,124
      - not routed
 
 Case a is the release flow on release 1.0's lane views, case c the same
 with ``TOP_ROUTE_RESERVE=0.1``, and case b the release build. In case a,
-upright edges at 90% or more fell from 562 to 489, and in the report
-builder's strip from 370 to 313. Case a's detailed routing and post-route
-repair ended with no routing or antenna violation.
+upright edges at 90% or more fell from 562 to 481, and in the report
+builder's strip from 370 to 298. Case a's detailed routing and post-route
+repair ended with no routing or antenna violation. Without the clock entry
+buffer, the same flow gave 83%, 85% and 83% in cases a, b and c, no edge
+over capacity, and 2,368, 2,447 and 5,505 tracks of first-route
+overflow.
 
 Over five placement seeds, against release 1.3 (cases a and c, the same
-flow with the placer's seed changed):
+flow with the placer's seed changed). The last two columns are the flow
+before the clock entry buffer was added, the two before them the release
+flow:
 
 .. list-table::
    :header-rows: 1
@@ -598,31 +604,51 @@ flow with the placer's seed changed):
      - Release 1.3, case c
      - Release 1.4, case a
      - Release 1.4, case c
+     - Without the entry buffer, case a
+     - Without the entry buffer, case c
    * - 1 (the flow's)
      - 89%, 0 edges
      - 1 edge
      - 83%, 0 edges
      - 0 edges
+     - 83%, 0 edges
+     - 0 edges
    * - 2
      - 95%, 0 edges
      - 2 edges
+     - 89%, 0 edges
+     - 1 edge
      - 90%, 0 edges
      - 0 edges
    * - 3
      - 99%, 0 edges
      - 4 edges
+     - 107% over bank 0, 0 edges
+     - 3 edges
      - 94%, 0 edges
-     - 1 edge, at (2,505.6, 950.4)
+     - 1 edge
    * - 4
      - 92%, 0 edges
      - 5 edges
+     - 90%, 1 edge
+     - 2 edges
      - 88%, 0 edges
      - 0 edges
    * - 5
      - 88%, 0 edges
      - 0 edges
      - 84%, 0 edges
+     - 1 edge
+     - 84%, 0 edges
      - 0 edges
+
+The clock entry buffer changes nothing before the clock tree, yet it moves
+single seeds by up to 13 points of tightest area and 3 edges: the
+repairs after the tree, and the global route that follows, amplify a small
+change into a different route. Release 1.4 holds with the flow's seed; over
+the other four its figures lie in the same band as release 1.3's, with
+every case c edge in the report builder's strip, and
+one edge in case a with seed 4, which would stop the flow.
 
 Tried at global route and dropped, over seeds 1 to 3 (the third row over
 five):
@@ -647,10 +673,10 @@ five):
 Open
 ----
 
-* With placement seed 3, case c leaves 1 edge over capacity in the report
-  builder's strip, and case a's tightest area is 94%. With the flow's seed
-  and seeds 2, 4 and 5 there is no edge over capacity and case a reads 83
-  to 90%.
+* With placement seeds 2 to 5, case c leaves 1 to 3 edges over capacity,
+  and case a reads 84 to 107%, with 1 edge over capacity for seed 4. With
+  the flow's seed there is no edge over capacity in any case and case a
+  reads 83%.
 * The post-route repair still sizes or removes pair buffers.
 
 Release 1.3's open items, for the record:
