@@ -340,3 +340,14 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        the layer judged protects a gate, runs on the top's GDS with the
        lanes merged in; no change to the layout was needed.
      - ``make check-antenna-strict`` (and its probe layout, which fails it)
+   * - 35
+     - In a release 1.4 build the clock tree's root stood 450 um from the
+       top's clock pin, which drove that wire itself, and the hand-off's
+       Liberty, written without the chip's driver, read the ``chN_ready``
+       outputs 0.012 ns off flat timing at the slow corner, over the
+       0.01 ns that the hand-off allows.
+     - low
+     - The top's clock pin drives one ``sg13g2_buf_16`` at the pin, which
+       drives the tree's root.
+     - ``make handoff``: the top's Liberty against flat timing at every port
+       group

@@ -1031,7 +1031,10 @@ top's own pins and read 0.36 ns or more of hold in every lane.
 Clock
 -----
 
-``clk`` enters at the south-west corner. The top's tree runs north along the
+``clk`` enters at the south-west corner, where the pin drives one
+``sg13g2_buf_16`` beside it, and that buffer drives the root of the top's
+tree, so that the chip's driver sees one short net whatever the tree
+builder does with the root. The top's tree runs north along the
 west strip to the stations and the lanes' clock pins, at the middle of each
 lane's south edge, and east along the south band to the report builder's
 strip and the census column. Each lane has its own tree from its pin, and
