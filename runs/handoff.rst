@@ -599,6 +599,32 @@ project's insertion check at both corners (3.336 and 1.334 ns, skew 0.392
 and 0.196 ns). All 23 views read back with no warning or error, and the
 ``MANIFEST`` names commit a70227e with a clean tree (``release_1.3.rst``).
 
+Release 1.4
+-----------
+
+A first release 1.4 build, a clean checkout of 48f2443, signed off with its
+record and passed every project check, but ``make handoff`` failed at the
+Liberty comparison at the slow corner: every port group was 0.004 to
+0.006 ns further off flat timing than in release 1.3, the same way for
+all, and the four ``chN_ready`` outputs reached 0.012 ns (``ch0_ready``
+0.0122 ns) and four other output groups 0.0101 to 0.0103 ns, over the
+tolerance of 0.01 ns. Inputs' setup read 0.008 ns early and their hold and
+the outputs' earliest arrivals 0.008 to 0.009 ns late: the model's clock
+arrived later than flat timing's. Its new placement had moved the clock
+tree's root 450 um north of the clock pin, at (56.2, 451.5) um against
+(85.0, 39.9) um in release 1.3, and the pin drove that wire itself; the
+model, written without the chip's driver, times the wire otherwise than
+flat timing with the driver does. The clock-tree stage now gives the top's
+clock pin one ``sg13g2_buf_16`` at the pin, which drives the root. In a
+build of that flow from the same placement, every group is within 0.005 ns
+at the slow corner and the largest bit is 0.0099 ns (``scan_out[0]``).
+Release 1.4, ce404ae, with that buffer: every group within 0.005 ns at
+the slow corner and 0.003 ns at the fast, ``rst_n`` 0.002 ns, the largest
+bit 0.0099 ns (``scan_out[0]``, slow); the clock report equals the
+project's insertion check at both corners (3.120 and 1.325 ns, skew 0.380
+and 0.200 ns); all 23 views read back, and the ``MANIFEST`` names commit
+ce404ae with a clean tree (``release_1.4.rst``).
+
 Open
 ----
 

@@ -323,3 +323,53 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 530,164, top 284,881 (cells)
+   * - ``make signoff SIGNOFF_ARGS=--record`` of f1bca82 (the top's placer
+       aiming at 0.8 of the tracks, the annealing pass after the placement
+       repair, the stricter antenna check)
+     - both levels ``SIGNOFF PASS``; ``make -k checks`` stopped at the
+       stricter antenna check, whose deck found no report where it was
+       given a relative path (made absolute in 5178bd0); with it every
+       project check passes, the stricter antenna check with no marker
+     - lane +0.039, top +0.967
+     - 0
+     - lane +0.067, top +0.127
+     - 0
+     - 0
+     - lane 530,164, top 289,364 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of 48f2443,
+       record committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes (the stricter antenna check with no marker); ``make
+       handoff`` fails: the top's Liberty reads the ``chN_ready`` outputs
+       0.012 ns and four other output groups 0.0101 to 0.0103 ns off flat
+       timing at slow, the clock tree's root standing 450 um from the clock
+       pin; a buffer at the pin in ea6e4e3
+     - lane +0.039, top +0.967
+     - 0
+     - lane +0.067, top +0.127
+     - 0
+     - 0
+     - lane 530,164, top 289,364 (cells)
+   * - ``make signoff SIGNOFF_ARGS=--record`` of 54f8e27 (the clock entry
+       buffer at the top's clock pin)
+     - both levels ``SIGNOFF PASS``, every project check passes; ``make
+       handoff`` of the same build passes, every port group within 0.005 ns
+     - lane +0.039, top +0.859
+     - 0
+     - lane +0.067, top +0.125
+     - 0
+     - 0
+     - lane 530,164, top 289,544 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of ce404ae
+       (release 1.4: the top's placer aiming at 0.8 of the tracks, the
+       annealing pass after the placement repair, the clock entry buffer,
+       the stricter antenna check), record committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes, 23 views read back and every comparison within
+       0.01 ns
+     - lane +0.039, top +0.859
+     - 0
+     - lane +0.067, top +0.125
+     - 0
+     - 0
+     - lane 530,164, top 289,544 (cells)

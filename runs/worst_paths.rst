@@ -10,9 +10,12 @@ does. It keeps the five worst setup paths at the slow corner in ``func``
 and the five worst hold paths at the fast corner in ``func`` and ``shift``,
 each with a limit computed from the path by the rule stated in the tables.
 
-The tables of release 1.0 are ``worst_paths_release.rst``, generated in
-``make signoff`` on a clean checkout of commit 03ba9ff
-(``release_1.0.rst``). The check was first run on a copy of the clean
+The tables of the latest release are ``worst_paths_release.rst``,
+generated in ``make signoff`` on a clean checkout of its commit and copied
+unchanged: release 1.4, commit ce404ae (``release_1.4.rst``). Earlier
+releases' tables are in the file's history, each in the commit that
+recorded its release (release 1.0's in de59d9c, from commit 03ba9ff). The
+check was first run on a copy of the clean
 signed-off build of commit 883fe39, whose figures are in the second column
 below. The level figures agree with sign-off's own runs of the same build
 to within a picosecond, except hold at output ports, which is explained
