@@ -3,6 +3,7 @@ module plh_capture #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
 
     input  wire             beat_valid,
     input  wire [TAG_W-1:0] beat_tag,
@@ -54,6 +55,7 @@ module plh_capture #(
 
     integer i;
     integer j;
+    genvar  t;
 
     function integer pair;
         input integer first;
@@ -63,24 +65,25 @@ module plh_capture #(
         end
     endfunction
 
-    reg [2*SLOTS-1:0]     status;
-    reg [TAG_W*SLOTS-1:0] owner;
-    reg [5*SLOTS-1:0]     words;
-    reg [SLOTS-1:0]       expected;
-    reg [SLOTS-1:0]       offset;
-    reg [4*SLOTS-1:0]     score;
+    wire [2*SLOTS-1:0]     status;
+    wire [TAG_W*SLOTS-1:0] owner;
+    wire [5*SLOTS-1:0]     words;
+    wire [SLOTS-1:0]       expected;
+    wire [SLOTS-1:0]       offset;
+    wire [4*SLOTS-1:0]     score;
 
-    reg [3*SLOTS-1:0]     meta_seq;
-    reg [16*SLOTS-1:0]    meta_x;
-    reg [5*SLOTS-1:0]     meta_r_i;
-    reg [5*SLOTS-1:0]     meta_r_q;
-    reg [32*SLOTS-1:0]    meta_time;
-    reg [2*SLOTS-1:0]     meta_state;
-    reg [SLOTS-1:0]       meta_hit;
+    wire [3*SLOTS-1:0]     meta_seq;
+    wire [16*SLOTS-1:0]    meta_x;
+    wire [5*SLOTS-1:0]     meta_r_i;
+    wire [5*SLOTS-1:0]     meta_r_q;
+    wire [32*SLOTS-1:0]    meta_time;
+    wire [2*SLOTS-1:0]     meta_state;
+    wire [SLOTS-1:0]       meta_hit;
 
     // older[pair(i, j)]: slot i completed before slot j, for every i != j
     reg [SLOTS*(SLOTS-1)-1:0] older;
     reg [6:0]             gap;
+    reg [SLOTS-1:0]       service_select;
 
     reg [SLOTS-1:0] is_free;
     reg [SLOTS-1:0] is_capturing;
@@ -224,7 +227,17 @@ module plh_capture #(
             write_enable <= write;
     end
 
-    always @(posedge clk) begin
+    // address and data change only with a write, since port A does nothing else
+    wire write_clk;
+
+    plh_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         write_addr <= {match_slot, match_words};
         write_data <= match_offset ? {beat_sym[15:0], beat_prev} : beat_sym;
     end
@@ -241,61 +254,121 @@ module plh_capture #(
 
     assign drop_count_increment = {1'b0, dropped};
 
-    // slot state
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            status   <= {2*SLOTS{1'b0}};
-            owner    <= {TAG_W*SLOTS{1'b0}};
-            words    <= {5*SLOTS{1'b0}};
-            expected <= {SLOTS{1'b0}};
-            offset   <= {SLOTS{1'b0}};
-        end
-        else begin
-            for (i = 0; i < SLOTS; i = i + 1) begin
-                if (take[i]) begin
-                    status[2*i +: 2]         <= CAPTURING;
-                    owner[TAG_W*i +: TAG_W]  <= beat_tag;
-                    words[5*i +: 5]          <= 5'd0;
-                    expected[i]              <= expected_request;
-                    offset[i]                <= request_offset;
-                end
-                else if (match[i] & write) begin
-                    words[5*i +: 5] <= words[5*i +: 5] + 5'd1;
-                    if (complete)
-                        status[2*i +: 2] <= WAITING;
-                end
-                else if (starting[i])
-                    status[2*i +: 2] <= SERVING;
-                else if (release_due & is_serving[i] & ~(service_start & service_select[i]))
-                    status[2*i +: 2] <= FREE;
-            end
-        end
-    end
+    // slot records
+    generate
+        for (t = 0; t < SLOTS; t = t + 1) begin : g_slot
+            wire state_clk;
+            wire record_clk;
+            wire state_load = take[t] | (match[t] & write) | starting[t] | (release_due & is_serving[t]) | ~rst_n;
 
-    always @(posedge clk) begin
-        for (i = 0; i < SLOTS; i = i + 1) begin
-            if (take[i]) begin
-                score[4*i +: 4]       <= candidate_offset ? score1_half : score0_half;
-                meta_seq[3*i +: 3]    <= request_seq;
-                meta_x[16*i +: 16]    <= request_x;
-                meta_r_i[5*i +: 5]    <= request_r_i_half;
-                meta_r_q[5*i +: 5]    <= request_r_q_half;
-                meta_time[32*i +: 32] <= request_time;
-                meta_state[2*i +: 2]  <= request_state;
-                meta_hit[i]           <= request_hit;
+            reg [1:0]       slot_status;
+            reg [TAG_W-1:0] slot_owner;
+            reg [4:0]       slot_words;
+            reg             slot_expected;
+            reg             slot_offset;
+
+            reg [3:0]       slot_score;
+            reg [2:0]       slot_seq;
+            reg [15:0]      slot_x;
+            reg [4:0]       slot_r_i;
+            reg [4:0]       slot_r_q;
+            reg [31:0]      slot_time;
+            reg [1:0]       slot_state;
+            reg             slot_hit;
+
+            plh_clock_gate u_state_gate (
+                .clk         (clk),
+                .enable      (state_load),
+                .test_enable (scan_en),
+                .gated_clk   (state_clk)
+            );
+
+            plh_clock_gate u_record_gate (
+                .clk         (clk),
+                .enable      (take[t]),
+                .test_enable (scan_en),
+                .gated_clk   (record_clk)
+            );
+
+            always @(posedge state_clk) begin
+                if (!rst_n) begin
+                    slot_status   <= FREE;
+                    slot_owner    <= {TAG_W{1'b0}};
+                    slot_words    <= 5'd0;
+                    slot_expected <= 1'b0;
+                    slot_offset   <= 1'b0;
+                end
+                else if (take[t]) begin
+                    slot_status   <= CAPTURING;
+                    slot_owner    <= beat_tag;
+                    slot_words    <= 5'd0;
+                    slot_expected <= expected_request;
+                    slot_offset   <= request_offset;
+                end
+                else if (match[t] & write) begin
+                    slot_words <= slot_words + 5'd1;
+                    if (complete)
+                        slot_status <= WAITING;
+                end
+                else if (starting[t])
+                    slot_status <= SERVING;
+                else if (release_due & is_serving[t] & ~(service_start & service_select[t]))
+                    slot_status <= FREE;
             end
+
+            always @(posedge record_clk) begin
+                slot_score <= candidate_offset ? score1_half : score0_half;
+                slot_seq   <= request_seq;
+                slot_x     <= request_x;
+                slot_r_i   <= request_r_i_half;
+                slot_r_q   <= request_r_q_half;
+                slot_time  <= request_time;
+                slot_state <= request_state;
+                slot_hit   <= request_hit;
+            end
+
+            assign status[2*t +: 2]        = slot_status;
+            assign owner[TAG_W*t +: TAG_W] = slot_owner;
+            assign words[5*t +: 5]         = slot_words;
+            assign expected[t]             = slot_expected;
+            assign offset[t]               = slot_offset;
+            assign score[4*t +: 4]         = slot_score;
+            assign meta_seq[3*t +: 3]      = slot_seq;
+            assign meta_x[16*t +: 16]      = slot_x;
+            assign meta_r_i[5*t +: 5]      = slot_r_i;
+            assign meta_r_q[5*t +: 5]      = slot_r_q;
+            assign meta_time[32*t +: 32]   = slot_time;
+            assign meta_state[2*t +: 2]    = slot_state;
+            assign meta_hit[t]             = slot_hit;
         end
-    end
+    endgenerate
 
     // completion order
-    always @(posedge clk) begin
+    wire fresh_clk;
+    wire older_clk;
+
+    plh_clock_gate u_fresh_gate (
+        .clk         (clk),
+        .enable      (complete | (|fresh) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (fresh_clk)
+    );
+
+    plh_clock_gate u_older_gate (
+        .clk         (clk),
+        .enable      (complete | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (older_clk)
+    );
+
+    always @(posedge fresh_clk) begin
         if (!rst_n)
             fresh <= {SLOTS{1'b0}};
         else
             fresh <= completing;
     end
 
-    always @(posedge clk) begin
+    always @(posedge older_clk) begin
         if (!rst_n)
             older <= {SLOTS*(SLOTS-1){1'b0}};
         else begin
@@ -313,9 +386,16 @@ module plh_capture #(
     end
 
     // service start, with the record read from the slot, which cannot change while in service
-    reg [SLOTS-1:0] service_select;
+    wire service_clk;
 
-    always @(posedge clk) begin
+    plh_clock_gate u_service_gate (
+        .clk         (clk),
+        .enable      (start_next | service_start | ~spacing_ok | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (service_clk)
+    );
+
+    always @(posedge service_clk) begin
         if (!rst_n) begin
             gap            <= SPACING;
             service_start  <= 1'b0;

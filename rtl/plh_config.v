@@ -102,14 +102,35 @@ module plh_config #(
     assign events_dropped_next = {1'b0, events_dropped_count} + {14'd0, events_dropped};
     assign malformed_next = {1'b0, malformed_count} + {16'd0, malformed};
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
+    wire events_dropped_clk;
+    wire malformed_clk;
+
+    plh_clock_gate u_events_dropped_gate (
+        .clk         (clk),
+        .enable      ((events_dropped != 3'd0) | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (events_dropped_clk)
+    );
+
+    plh_clock_gate u_malformed_gate (
+        .clk         (clk),
+        .enable      (malformed | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (malformed_clk)
+    );
+
+    always @(posedge events_dropped_clk) begin
+        if (!reset_n)
             events_dropped_count <= 16'd0;
-            malformed_count <= 16'd0;
-        end else begin
+        else
             events_dropped_count <= events_dropped_next[16] ? 16'hffff : events_dropped_next[15:0];
+    end
+
+    always @(posedge malformed_clk) begin
+        if (!reset_n)
+            malformed_count <= 16'd0;
+        else
             malformed_count <= malformed_next[16] ? 16'hffff : malformed_next[15:0];
-        end
     end
 
     // stations drop beats only when CARRIERS is not a power of two
@@ -118,11 +139,19 @@ module plh_config #(
             reg  [15:0] count;
             wire [2:0]  sum;
             wire [16:0] next;
+            wire        count_clk;
 
             assign sum = {2'd0, beats_dropped[0]} + {2'd0, beats_dropped[1]} + {2'd0, beats_dropped[2]} + {2'd0, beats_dropped[3]};
             assign next = {1'b0, count} + {14'd0, sum};
 
-            always @(posedge clk) begin
+            plh_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((beats_dropped != 4'd0) | ~reset_n),
+                .test_enable (scan_en),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk) begin
                 if (!reset_n) begin
                     count <= 16'd0;
                 end else begin

@@ -149,11 +149,18 @@ module plh_frame_lock #(
     reg [2:0]  held_seq;
     reg [15:0] held_x;
 
-    always @(posedge clk) begin
-        if (result_valid) begin
-            held_seq <= result_seq;
-            held_x   <= result_x;
-        end
+    wire held_clk;
+
+    plh_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (result_valid),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_seq <= result_seq;
+        held_x   <= result_x;
     end
 
     reg                result1_valid;
@@ -188,12 +195,33 @@ module plh_frame_lock #(
         end
     end
 
-    always @(posedge clk) begin
+    // each stage loads only with its valid, since every use of its fields is qualified by that valid
+    wire result1_clk;
+    wire result2_clk;
+
+    plh_clock_gate u_result1_gate (
+        .clk         (clk),
+        .enable      (event_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result1_clk)
+    );
+
+    plh_clock_gate u_result2_gate (
+        .clk         (clk),
+        .enable      (result1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result2_clk)
+    );
+
+    always @(posedge result1_clk) begin
         result1_tag        <= event_tag;
         result1_seq        <= result_valid ? result_seq : held_seq;
         result1_x          <= result_valid ? result_x : held_x;
         result1_len        <= length_rom[event_code*15 +: 15];
         result1_strong     <= event_signal > event_noise;
+    end
+
+    always @(posedge result2_clk) begin
         for (k = 0; k < CARRIERS; k = k + 1)
             result2_select[k] <= result1_tag == k[TAG_W-1:0];
         result2_exp        <= result1_x + {result1_len, 1'b0};
@@ -295,7 +323,16 @@ module plh_frame_lock #(
     assign request_seq      = seq + 3'd1;
 
     // table write: the beat's carrier takes the merged entry, another carrier the result alone
-    always @(posedge clk) begin
+    wire bumped_clk;
+
+    plh_clock_gate u_bumped_gate (
+        .clk         (clk),
+        .enable      ((stage_valid & capture_taken) | (|bumped) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (bumped_clk)
+    );
+
+    always @(posedge bumped_clk) begin
         if (!rst_n)
             bumped <= {CARRIERS{1'b0}};
         else

@@ -3,6 +3,7 @@ module plh_hdr_out #(
 ) (
     input  wire                          clk,
     input  wire                          rst_n,
+    input  wire                          scan_en,
 
     input  wire                          result_valid,
     input  wire [$clog2(CARRIERS)-1:0]   result_tag,
@@ -33,23 +34,36 @@ module plh_hdr_out #(
     localparam [1:0] LOCK = 2'd2;
 
     // fields are loaded with the decode result and stay until the next one
-    always @(posedge clk) begin
-        if (result_valid) begin
-            hdr_tag <= result_tag;
-            hdr_code <= result_code;
-            hdr_time <= event_time;
-            hdr_offset <= event_offset;
-            hdr_signal <= signal_energy;
-            hdr_state <= event_state;
-            hdr_expected <= event_expected;
-            hdr_counted <= event_expected && event_hit && event_state == LOCK;
-        end
+    wire result_clk;
+    wire noise_clk;
+
+    plh_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_valid),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    plh_clock_gate u_noise_gate (
+        .clk         (clk),
+        .enable      (noise_valid),
+        .test_enable (scan_en),
+        .gated_clk   (noise_clk)
+    );
+
+    always @(posedge result_clk) begin
+        hdr_tag <= result_tag;
+        hdr_code <= result_code;
+        hdr_time <= event_time;
+        hdr_offset <= event_offset;
+        hdr_signal <= signal_energy;
+        hdr_state <= event_state;
+        hdr_expected <= event_expected;
+        hdr_counted <= event_expected && event_hit && event_state == LOCK;
     end
 
-    always @(posedge clk) begin
-        if (noise_valid)
-            hdr_noise <= noise_energy;
-    end
+    always @(posedge noise_clk)
+        hdr_noise <= noise_energy;
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -4,6 +4,7 @@ module plh_host_parser #(
     input  wire         clk,
     input  wire         reset_n,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         ready_enable,
     input  wire         host_in_valid,
     output reg          host_in_ready,
@@ -74,10 +75,20 @@ module plh_host_parser #(
         end
     end
 
+    wire request_clk;
+
+    plh_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (take & (position == 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        request <= host_in_data;
+    end
+
     always @(posedge clk) begin
-        if (take & (position == 2'd0)) begin
-            request <= host_in_data;
-        end
         if (take & host_in_last) begin
             single <= (position == 2'd0);
             double <= (position == 2'd1);

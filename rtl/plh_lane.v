@@ -257,6 +257,7 @@ module plh_lane #(
     ) u_capture (
         .clk                  (clk),
         .rst_n                (lane_rst_n),
+        .scan_en              (scan_en),
         .beat_valid           (stage_valid),
         .beat_tag             (stage_tag),
         .beat_sym             (stage_sym),
@@ -378,6 +379,7 @@ module plh_lane #(
     ) u_hdr_out (
         .clk            (clk),
         .rst_n          (lane_rst_n),
+        .scan_en        (scan_en),
         .result_valid   (result_valid),
         .result_tag     (result_tag),
         .result_code    (result_code),

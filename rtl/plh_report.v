@@ -4,6 +4,7 @@ module plh_report #(
     input  wire                            clk,
     input  wire                            reset_n,
     input  wire                            rst_n,
+    input  wire                            scan_en,
     input  wire                            event_enable,
     input  wire [3:0]                      event_valid,
     input  wire [4*$clog2(CARRIERS)-1:0]   event_tag,
@@ -39,7 +40,7 @@ module plh_report #(
     localparam TAG_LSB = 68;
     localparam LANE_LSB = 68 + TAG_W;
 
-    reg  [8*ENTRY_W-1:0] queue;
+    wire [8*ENTRY_W-1:0] queue;
     reg  [2:0]           read_pointer;
     reg  [2:0]           write_pointer;
     reg  [3:0]           count;
@@ -76,7 +77,7 @@ module plh_report #(
     integer k;
     integer i;
     integer j;
-    integer n;
+    genvar  n;
 
     // arrivals, lower lane first; an event that finds no space is dropped
     assign arrive = event_valid & {4{event_enable}};
@@ -108,13 +109,24 @@ module plh_report #(
         end
     end
 
-    always @(posedge clk) begin
-        for (n = 0; n < 8; n = n + 1) begin
-            if (entry_write[n]) begin
-                queue[n*ENTRY_W +: ENTRY_W] <= entry_data[n*ENTRY_W +: ENTRY_W];
-            end
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_entry
+            wire entry_clk;
+            reg  [ENTRY_W-1:0] entry;
+
+            plh_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (entry_write[n]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                entry <= entry_data[n*ENTRY_W +: ENTRY_W];
+
+            assign queue[n*ENTRY_W +: ENTRY_W] = entry;
         end
-    end
+    endgenerate
 
     assign head = queue[read_pointer*ENTRY_W +: ENTRY_W];
     assign head_tag = {{(4-TAG_W){1'b0}}, head[TAG_LSB +: TAG_W]};
@@ -180,14 +192,21 @@ module plh_report #(
     end
 
     // response slot; the header is masked here to the fields its packet carries
-    always @(posedge clk) begin
-        if (response_load) begin
-            response_long <= response_census | response_status;
-            response_census_kind <= response_census;
-            response_status_kind <= response_status;
-            response_header_q <= {response_header[23:16] & {8{response_census}}, response_header[15:0] & {16{~response_status}}};
-            response_data_q <= response_data;
-        end
+    wire response_clk;
+
+    plh_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (response_load),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_long <= response_census | response_status;
+        response_census_kind <= response_census;
+        response_status_kind <= response_status;
+        response_header_q <= {response_header[23:16] & {8{response_census}}, response_header[15:0] & {16{~response_status}}};
+        response_data_q <= response_data;
     end
 
 endmodule
