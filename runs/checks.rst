@@ -9,67 +9,98 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 22 28 28
 
    * - Target
      - Script
-     - Result in release 1.0 (``release_1.0.rst``)
+     - Release 1.0 (``release_1.0.rst``)
+     - Release 1.4 (``release_1.4.rst``)
    * - ``check-flat-MODE-CORNER`` (func, shift; slow, fast)
      - ``checks/flat_timing.tcl`` with ``checks/flat.tcl``
      - func slow setup +0.122, hold +0.236; func fast setup +3.040, hold
        +0.073; shift slow +25.678, +0.236; shift fast +28.225, +0.073 ns
+     - func slow setup +0.122, hold +0.371; func fast setup +2.967, hold
+       +0.116; shift slow +26.407, +0.371; shift fast +28.521, +0.116 ns
    * - ``check-insertion-CORNER``
-     - ``checks/insertion.tcl``, report ``$(BUILD)/checks/insertion_CORNER.rpt``
+     - ``checks/insertion.tcl``, report
+       ``$(BUILD)/checks/insertion_CORNER.rpt``
      - slow 2.913 ns, skew 0.364 ns; fast 1.249 ns, skew 0.175 ns, over
        22,861 flop and SRAM clock pins
+     - slow 3.120 ns, skew 0.380 ns; fast 1.325 ns, skew 0.200 ns, over
+       22,861 pins
    * - ``check-paths`` (sections ``check-paths-SCOPE-MODE-CORNER``: lane,
        top, flat)
      - ``checks/worst_paths.tcl``, then ``checks/worst_paths.py`` for
        ``$(BUILD)/checks/paths/worst_paths.rst``
      - five worst paths a section; setup lane +0.067, top +0.411, flat
-       +0.122; hold lane +0.037, top +0.113, flat +0.073 ns (see
-       ``worst_paths.rst``)
+       +0.122; hold lane +0.037, top +0.113, flat +0.073 ns
+     - setup lane +0.039, top +0.858, flat +0.122; hold lane +0.067, top
+       +0.125, flat +0.116 ns (``worst_paths_release.rst``)
    * - ``check-hold-buffers``
      - ``checks/hold_buffers.py``
      - lane 0.42%, top 5.93% of standard-cell area
+     - lane 0.65% (380 buffers), top 6.68% (1,341)
    * - ``check-floorplan``
      - ``checks/floorplan.py``
      - lane 54.00% placed; channels 34.02 um
+     - lane 54.00%; channels 30.24 um
    * - ``check-topmetal2``
      - ``checks/tm2_spacing.py``
      - 54 lines, none closer than 5 um where one is over 5 um wide and
        they run together over 50 um
+     - 52 lines, all 4.5 um wide, so none is bound
    * - ``check-em``
      - ``checks/em.py``
      - worst share of the technology LEF's DCCURRENTDENSITY: lane Metal1
        8.6%; top Metal1 12.7%, TopMetal1 5.0%, TopMetal2 3.2%
+     - lane Metal1 8.6%; top TopVia2 10.9%, Metal1 10.5%, TopMetal1 2.4%,
+       TopMetal2 4.2%
    * - ``check-scan-LEVEL`` (lane, top)
      - ``checks/scan_chains.py`` and ``checks/scan_tb.sv``
      - lane 4 chains, top 20 (16 of them through the lanes); every chain
        gives its pattern back after exactly its traced length
+     - the same
    * - ``check-reset-LEVEL`` (lane, top)
      - ``checks/reset_tb.sv``
      - no control output unknown from the end of the 8-edge reset to edge
        599; every ready low until edge 520 and high from it
-
+     - the same, with 2 control outputs at the lane and 7 at the top
+   * - ``check-census``
+     - ``tests/census_bank_tb.sv`` on one census bank's RTL
+       (``census_bank.rst``)
+     - 1,139,995 updates and 24,550 reads checked, saturation reached
+     - the same
    * - ``check-census-pins-RUN`` (census, malformed, workload,
        reset_traffic)
      - ``tests/census_pins.sv``, bound to every census macro of the top
        testbench's RTL design
      - all eight macros keep the pin rule in all four runs, each ending in
        ``BENCH PASS``
+     - the same
+   * - ``check-antenna-strict``
+     - ``checks/antenna_probe.py`` and ``checks/antenna_strict.py``
+     - not run (the check came with release 1.4)
+     - the probe layout fails with 14 markers, the top's GDS with the
+       lanes merged in gives none (31 rules)
 
-In release 1.0 every check ran inside ``make signoff`` on the sign-off
-folders of the same run. When the checks were first written, the flat
-checks and the simulations were run through make with ``SIGNOFF_OUT``
-pointing at links to earlier sign-off folders.
+Every check ran inside ``make signoff`` on the sign-off folders of the same
+run. When the checks were first written, the flat checks and the
+simulations were run through make with ``SIGNOFF_OUT`` pointing at links to
+earlier sign-off folders. Lines of release 1.4's run::
+
+    flat func fast: setup 2.967 ns, hold 0.116 ns
+    all sinks 22861: insertion 3.120 ns (limit 5.1), skew 0.380 ns (limit 0.8)
+    build/plh_top/final.def: 1341 hold buffers, 19328.8 of 289543.8 um2 standard cells, 6.68%
+    all 20 chains pass after 3964 shift cycles
+    all 7 control outputs pass, reset of 8 edges and 600 edges after it
 
 Scan and reset simulations
 --------------------------
 
 Both simulations run the sign-off netlists in four states, without delays,
 with the kit's cell models and the SRAMs' behavioural models. The top's run
-reads the lane netlist for its four lane instances. With 4 threads
-``check-scan-lane`` took 2.0 s, ``check-scan-top`` 3.6 s,
+reads the lane netlist for its four lane instances. When first written,
+with 4 threads, ``check-scan-lane`` took 2.0 s, ``check-scan-top`` 3.6 s,
 ``check-reset-lane`` 0.6 s and ``check-reset-top`` 1.3 s.
 
 ``checks/scan_chains.py`` traces each chain from its ``scan_in`` pin through
@@ -85,42 +116,11 @@ Every ``scan_out`` must give the pattern back, with no X, exactly its traced
 length later, in each of 3,916 (lane) or 3,964 (top) cycles. ``rst_n`` is
 held high. It has no effect in shift, because every flop's reset pin is
 tied high in both netlists and the reset reaches the flops through their
-``D`` inputs only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Chains
-     - Flops each
-     - Result
-   * - lane
-     - ``scan_in[0]`` to ``scan_in[2]``
-     - 1,295
-     - pass
-   * - lane
-     - ``scan_in[3]``
-     - 1,296
-     - pass
-   * - top
-     - ``scan_in[4K]`` to ``scan_in[4K+2]``, through lane K (K = 0 to 3)
-     - 1,295
-     - pass
-   * - top
-     - ``scan_in[4K+3]``, through lane K
-     - 1,296
-     - pass
-   * - top
-     - ``scan_in[16]`` to ``scan_in[18]``, the top's own flops
-     - 530
-     - pass
-   * - top
-     - ``scan_in[19]``, the top's own flops
-     - 531
-     - pass
-
-All 5,181 scan flops of the lane and the top's own 2,121 are on a chain, and
-no top flop sits between the top's pins and a lane chain.
+``D`` inputs only. The lane's chains hold 1,295, 1,295, 1,295 and 1,296
+flops, each top chain through a lane takes that lane chain's length, and
+the top's own chains hold 530, 530, 530 and 531. All 5,181 scan flops of
+the lane and the top's own 2,121 are on a chain, and no top flop sits
+between the top's pins and a lane chain.
 
 The reset testbench starts from an all-X state with no random
 initialisation, holds ``rst_n`` low at exactly 8 rising edges (the minimum
@@ -169,8 +169,26 @@ edge 0, once the minimum reset has acted.
 
 The event fields and read data are not judged, because they are data that
 their valid qualifies. With no traffic, 75 of the lane's 89 data output bits
-and 34 of the top's 52 (``host_out_data`` and ``scan_out``) are still X at
-edge 599.
+and 36 of the top's 52 (``host_out_data`` and ``scan_out``) are still X at
+edge 599 in release 1.4, where release 1.0 left 34 of the top's.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check leaves one survivor at each level, the same in
+every release since 1.0. Lines of release 1.4's run::
+
+    note: survivor 103 (control): rtl/plh_esn0.v:41: lane_rst_n stuck at 1 in 'noise_valid <= 1'b0;', in the logic of u_esn0.noise_valid
+    note: survivor 17 (all): rtl/plh_sram_census.v:15: '~write' stuck at 1, in the logic of u_census3.u_sram.rdata
+
+The lane's survivor (19 of 20 control mutants caught) drops the reset of
+the estimator's ``noise_valid``. It changes only the ``hdr_`` fields while
+``hdr_valid`` is low, which the interface leaves open, unless the reset is
+shorter than its minimum. The top's survivor (29 of 30 caught) holds a
+census memory's read enable high during a write. The engine never loads
+the read data of such a cycle, and sign-off's bench may not reach inside
+the design, so ``make check-census-pins`` checks that pin rule at every
+census macro apart and fails on this mutant (table below).
 
 Failing runs on bad inputs
 --------------------------
@@ -243,6 +261,12 @@ Each script was run once on an input made wrong on purpose, and failed
      - ``census memory plh_top_tb.dut.u_census0.u_sram.u_sram.u_pin_check
        at edge 8: read enable high during a write (men 1 wen 1 ren 1 addr
        0)``, 4,182 such errors, exit 1
+   * - antenna_strict.py (``check-antenna-strict``)
+     - the probe layout of ``checks/antenna_probe.py``, an inverter with a
+       400 um2 Metal1 plate on its input, run first in every
+       ``check-antenna-strict``
+     - ``31 rules run, 14 markers`` (``Ant.b`` on each of seven layers), and
+       the check goes on only because the probe fails
 
 The flat-timing and insertion failures were run on top parasitics from a
 separate extraction (nominal rules), since the top's sign-off had not yet
@@ -273,7 +297,9 @@ Limits of the checks
 * No clock-path slew check is run, because the constraints set no
   transition limit on clock paths. Sign-off's ``electrical`` check holds
   every pin, the tree's included, to the Liberty limits, and reports the
-  worst clock slew (lane 60.5 ps, top 57.0 ps).
+  worst clock slew: lane 60.5 ps and top 51.5 ps in release 1.4, 52.9 ps at
+  the top in release 1.0 and 57.0 ps in the first clean sign-off
+  (``clean_signoff.rst``).
 * Insertion and skew are taken on late arrivals with the SDC's 5% derates;
   the spread of early to late is not counted as skew.
 * em.py takes a segment of a wire that is not in the DEF's supply wires
