@@ -351,3 +351,59 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        drives the tree's root.
      - ``make handoff``: the top's Liberty against flat timing at every port
        group
+   * - 36
+     - The README ran to about 330 lines with two pictures, and its targets
+       table began after some 180 lines of status, weaknesses and release
+       history, so chip integration could not learn in a minute or two what
+       the block is and how it measures.
+     - low
+     - The README opens with the design, one small picture of the routed
+       top and the targets table with the release, its commit and its
+       record. A status paragraph follows, with each open item and weakness
+       on a line of its own with its figure and the record that holds the
+       detail, and a Releases table of one or two lines a release. The lane
+       picture stands in the integration document beside the lane's
+       outline, and each release's narrative stays in its record.
+     - the README (about 90 lines of text besides its tables); the release
+       records in ``runs/``
+   * - 37
+     - The integration document took its figures from release 1.4 unless a
+       figure named another run, but its Supply section gave release 1.3's
+       drop and power (0.198% and 83.23 mW against 0.199% and 83.88 mW),
+       its lane budgets release 1.2's top sign-off slacks (+0.845 and
+       +0.136 ns against +0.859 and +0.125 ns), and its sources table
+       named release 1.0's record. The README gave a ``ch2_ready`` hold
+       figure that no record or report of the release build holds.
+     - medium
+     - Every hand-written figure in the documents and the README was
+       checked against release 1.4's record, ``runs/signoff.csv`` and the
+       release build's reports, and corrected or named by its run. The
+       unsourced figure was taken out. The generated tables stay as
+       ``checks/integration_tables.py`` writes them.
+     - ``runs/release_1.4.rst``, ``runs/signoff.csv``;
+       ``checks/integration_tables.py`` run on the release build's reports,
+       which leaves the generated tables unchanged
+   * - 38
+     - The routing room record (716 lines) and the hand-off record (650
+       lines) carried every release's trials one after another, so the
+       present arrangement, the dropped trials and what stays open had to
+       be gathered from five sections each.
+     - low
+     - Each record is one record of the present arrangement: the cause,
+       the fix, release 1.4's figures beside release 1.0's, every dropped
+       trial as a table row with its figures, and what stays open, with
+       earlier releases' open items as table rows. The post-route repair
+       and project checks records, also over 250 lines, were rewritten the
+       same way. No miss, weakness, trial or cited figure was dropped.
+     - ``runs/top_routing_room.rst``, ``runs/handoff.rst``,
+       ``runs/eco_stage.rst``, ``runs/checks.rst``; the figures that the
+       specification, the flow settings, this table and the release
+       records cite from them
+   * - 39
+     - Findings on the documents that chip integration reads first had no
+       row in this table, so their fixes and what covers them were not
+       kept.
+     - low
+     - Rows 36 to 38 keep them. No check in CI reads the documents, so
+       these rows are covered by review against the release's record.
+     - rows 36 to 38
