@@ -164,7 +164,8 @@ Each fix stands in the present flow:
        release 1.2 the lane views timed the same way, one corner a session
    * - Release 1.1 (1782984)
      - ``scan_out`` group's latest output 0.0119 ns late at slow (6.801
-       against 6.789 ns), 0.0141 ns at ``scan_out[11]``
+       against 6.789 ns at ``scan_out[13]``), most bits 10 to 14 ps late
+       and 14.1 ps at ``scan_out[11]``
      - The lane's Liberty inside the top's model, with its own late arcs
        and a lumped load at the lane's pin, on top of the top's late arcs
      - The top's Liberty timed with the lanes flat (release 1.2), which
@@ -190,6 +191,29 @@ Each fix stands in the present flow:
      - The clock-tree stage gives the clock pin one ``sg13g2_buf_16`` at the
        pin, which drives the root. From the same placement every group was
        within 0.005 ns and the largest bit 0.0099 ns
+
+Timing the top's Liberty with the lanes flat, on a copy of the release 1.1
+build (ns, Liberty minus flat):
+
+==============================  =========================  =========================
+Figure                          Release 1.1                Lanes timed flat
+==============================  =========================  =========================
+``scan_out`` latest, slow       0.0119 (fail)              0.009
+``scan_out`` largest bit, slow  0.0141 (``scan_out[11]``)  0.0117 (``scan_out[11]``)
+``scan_in`` hold, slow          0.005                      0.002
+``scan_out`` latest, fast       0.005                      0.003
+largest bit, fast               -0.0088 (``scan_out[4]``)  0.0039 (``ch2_ready``)
+every other group               0.006 at most              unchanged
+==============================  =========================  =========================
+
+The bits through a lane moved from 1.0 to 14.1 ps to 3.7 to 11.7 ps at
+slow, since the lane's Liberty had been early at some of them
+(``scan_out[4]``, ``[8]`` and ``[12]``) and late at most, and the top's own
+chains 16 to 19 stayed at 5.9 to 11.5 ps. The group passed with 1 ps to
+spare, and the rest is the top's late arcs (below). The top's abstract, the
+lane's views and the SDC files stayed byte for byte as in the release, and
+the area in the top's Liberty changed by 0.12 um2 (7,987,917.757 against
+7,987,917.879).
 
 Release 1.0 against release 1.4:
 
