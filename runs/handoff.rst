@@ -21,66 +21,84 @@ Views
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 26 17 17 40
 
    * - File
+     - Bytes, release 1.0 build
      - Bytes, release 1.4
      - Made by
    * - ``plh_lane/plh_lane.gds``
+     - 32,765,438
      - 32,852,498
      - ``final.gds`` of the lane (KLayout merge of ``final.def`` with the
        kit's cells and the capture SRAM)
    * - ``plh_lane/plh_lane.lef``
+     - 79,250
      - 80,751
      - ``write_abstract_lef -bloat_occupied_layers`` in
        ``flow/views.tcl``, TopMetal1 obstruction removed
    * - ``plh_lane/plh_lane_CORNER.spef`` (3)
+     - 28,197,378 to 28,212,781
      - 28,286,608 to 28,302,072
      - ``extract_parasitics``, ``adjust_rc`` and ``write_spef`` in
        ``flow/handoff_spef.tcl`` (OpenROAD)
    * - ``plh_lane/plh_lane_CORNER.lib`` (3)
+     - 562,969 to 571,867
      - 565,732 to 568,578
      - ``write_timing_model`` in ``flow/handoff.tcl`` on the lane's SPEF of
        the corner, constraints without ``set_driving_cell``
    * - ``plh_lane/plh_lane.v``
+     - 5,421,859
      - 5,431,958
-     - ``write_verilog`` of the final stage (72,364 leaf instances)
+     - ``write_verilog`` of the final stage (72,364 leaf instances in
+       release 1.4, and the capture SRAM, 26,465 other cells and 45,777 fill
+       cells in release 1.0)
    * - ``plh_lane/plh_lane.MODE.sdc`` (2)
+     - 84,382 and 84,561
      - 84,382 and 84,561
      - ``write_sdc`` in ``flow/handoff_sdc.tcl`` after the constraints are
        read on the lane with its slow SPEF
    * - ``plh_top/plh_top.gds``
+     - 70,130,758
      - 67,106,098
      - ``final.gds`` of the top, with the lane's GDS merged into its four
        instances
    * - ``plh_top/plh_top.flat.v``
+     - 39,624,102
      - 39,438,427
      - ``top-flat`` (both final netlists, flattened)
    * - ``plh_top/plh_top.v``
+     - 7,684,406
      - 7,456,553
      - ``write_verilog`` of the top's final stage, lanes as instances of
        ``plh_lane``
    * - ``plh_top/plh_top.lef``
+     - 166,711
      - 182,522
      - ``write_abstract_lef -bloat_occupied_layers`` in
        ``flow/handoff_abstract.tcl`` on the top's ``final.def``
    * - ``plh_top/plh_top_CORNER.spef`` (3)
+     - 24,118,152 to 24,133,246
      - 21,625,576 to 21,639,033
-     - as for the lane, the top's own nets ending at the lane pins (19,674
-       in the read-back)
+     - as for the lane, the top's own nets ending at the lane pins (20,513
+       in release 1.0, 19,674 in release 1.4's read-back)
    * - ``plh_top/plh_top_CORNER.lib`` (3)
+     - 879,473 to 884,257
      - 930,420 to 932,036
      - ``write_timing_model`` in ``flow/handoff.tcl`` on both levels'
        netlists and hand-off SPEF of the corner, the lanes timed flat and
        the census banks from the kit's Liberty
    * - ``plh_top/plh_top.MODE.sdc`` (2)
+     - 111,486 and 111,747
      - 112,006 and 112,267
      - as for the lane, with the lanes as blocks
    * - ``clock/insertion_CORNER.rpt`` (2), ``clock/against_checks.rpt``
      - 1,939 each, 5,165
+     - 1,939 each, 5,165
      - ``checks/insertion.tcl`` on the hand-off netlists and SPEF, then
        ``checks/insertion_against.py``
    * - ``liberty_vs_flat_CORNER.rpt`` (2)
+     - about 3,700 each
      - 3,683 and 3,682
      - ``checks/readback_liberty.tcl`` twice a corner, then
        ``checks/readback_ports.py``
@@ -290,7 +308,8 @@ Runs
      - 109 s
      - pass, clock figures equal to the check, groups within 0.007 ns
        (``ch0_ready``) at slow and 0.004 ns at fast, largest bit -0.0117
-       and -0.0119 ns (``scan_out[12]``)
+       and -0.0119 ns (``scan_out[12]``), every other bit within 10.1 ps.
+       304 MB with the read-back logs
    * - Release 1.1, 1782984
      - 61 s
      - stopped at the Liberty comparison (``scan_out`` 0.0119 ns). Clock
@@ -424,17 +443,36 @@ the clock pin's wire, lumped into the model's pin capacitance        +2.4
 
 The clock pin's part is the clock driver 1.2 ps slower, its transition
 0.0607 against 0.0586 ns. The lane's part went with the lanes timed flat.
+
 The smaller differences were separated earlier, on the nominal hand-off of
 883fe39, by moving the conditions onto the model's table points in both
-sessions. At the table points the top's inputs and earliest outputs agreed
-within 0.1 ps (interpolation), paths through a lane kept 1 to 2 ps (the
-lane's own Liberty looked up between its points), and the latest outputs
-stayed 3.2 to 10.2 ps late. At ``ch0_ready`` the model's late entry at zero
-clock transition and 0.54 fF was 3.3796 ns, against 3.3756 ns for the path
-timed without derates in a session like the one that wrote the model (early
-entry 3.3731 ns), and the lookup added the model pin's own 0.54 fF to the
-load, about 2.5 ps more. The model is late, which is the safe side for the
-chip's setup checks.
+sessions, on scratch copies of the constraints. The table gives the range
+over bits (ps, Liberty minus flat) for the top's own ports and for
+``scan_in`` and ``scan_out`` bits 0 to 15, whose paths cross a lane (Lane
+columns), with inputs' setup and hold together. The conditions are as
+constrained (``sg13g2_buf_4`` drivers, 10 and 20 fF loads), output loads at
+the table point of 64.8 fF, input transitions of 0 (a table point), and
+both at table points (0 ns, 0.54 fF). Late and early are the latest and
+earliest output arrivals:
+
+==============  ============  ============  ============  ============  =============  ============
+Conditions      Top in        Top late      Top early     Lane in       Lane late      Lane early
+==============  ============  ============  ============  ============  =============  ============
+as constrained  -1.2 to +1.5  +2.3 to +4.8  -4.7 to -0.7  -3.1 to +4.1  +2.7 to +6.9   -4.8 to -0.9
+loads 64.8 fF   -1.2 to +1.5  +2.6 to +6.8  -1.9 to +0.3  -3.1 to +4.1  +2.8 to +9.1   -2.8 to -0.9
+transitions 0   -0.1 to +0.1  +1.8 to +6.0  -3.7 to +0.1  -1.0 to +1.1  +3.8 to +8.0   -3.8 to +0.2
+both            -0.1 to +0.1  +3.2 to +7.9  -0.1 to 0.0   -1.0 to +1.1  +3.8 to +10.2  -1.8 to +0.4
+==============  ============  ============  ============  ============  =============  ============
+
+At the table points the top's inputs and earliest outputs agreed within 0.1
+ps, so their differences were interpolation. Paths through a lane kept 1 to
+2 ps, because the lane's own Liberty is looked up between its points, and
+the latest outputs stayed 3.2 to 10.2 ps late. At ``ch0_ready`` the model's
+late entry at zero clock transition and 0.54 fF was 3.3796 ns, against
+3.3756 ns for the path timed without derates in a session like the one that
+wrote the model (early entry 3.3731 ns), and the lookup added the model
+pin's own 0.54 fF to the load, about 2.5 ps more. The model is late, which
+is the safe side for the chip's setup checks.
 
 Facts for integration
 ---------------------
@@ -543,6 +581,7 @@ Checks seen to fail
 
     FAIL slow: all sinks insertion 2.748 ns in the hand-off, 2.913 ns in the check
     FAIL group rst_n: setup/latest differs by 0.0485 ns, over 0.010 ns
+    FAIL group rst_n: setup/latest differs by 0.0384 ns, over 0.010 ns
     FAIL plh_top/plh_top_slow_1p08V_125C.spef: 0 warnings, 2 errors; ... line 535681, syntax error at the end of the file.
 
 Open

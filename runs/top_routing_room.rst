@@ -41,7 +41,8 @@ the router's tightest area lay in upright columns over the middle of banks 2
 and 3 (41% and 33% cell density round them), at bank 2's pin edge. Lane
 event buses made 30.2% of the uses of the edges at 90% or more, the host
 parser's and report builder's nets to the engines 16.9%, the census read
-tree about 12%, the configuration bus 8.9% and scan 5.5%
+tree about 12%, the configuration bus 8.9%, the report builder's own logic
+8.0% and scan 5.5%, and most of them were driven by repair buffers
 (``release_a.txt``). Four causes followed:
 
 1. Every lane's event buses crossed the census column in the pair channels
@@ -161,11 +162,13 @@ the top):
      - 8
      - 1.4
 
-At 0.8 the placer's last estimate of the top 5% of upright edges is 0.80
-to 0.86. The annealing pass moves cells for wire length, timing and room
-for routes, and shortened the top's wire at global route by 2.7 to 3.5% in
-case a over five seeds (2,565,955 against 2,657,889 um with the flow's
-seed). The die outline has not changed since release 1.0.
+At 0.8 the placer's last estimate of the top 5% of upright edges is 0.80 to
+0.86. The annealing pass moves cells for wire length, timing and room for
+routes, and shortened the top's wire at global route by 2.7 to 3.5% in case
+a over five seeds (2,565,955 against 2,657,889 um with the flow's seed). The
+die outline has not changed since release 1.0 (3:2, 3,577.92 x 2,385.18 um,
+lanes at 54%), and the channels between lanes were 34.02 um until release
+1.3.
 
 Three faults of the flow came to light on the way and are mended. The clock
 tree stage read its database without the list of cells to keep, and its
@@ -197,9 +200,9 @@ Release 1.0 against release 1.4, from the stage's reports and the maps
    * - Case a: first-route overflow (tracks on edges)
      - 17,989 on 12,535
      - 2,324 on 1,693
-   * - Case a: wire length at global route (um)
-     - 2,999,200
-     - 2,564,500
+   * - Wire length at global route, cases a, b and c (um)
+     - 2,999,200, 2,997,643, 3,012,960
+     - 2,564,500, 2,562,268, 2,580,124
    * - Case b: edges over capacity at the end
      - 4 (stage stopped)
      - 0
@@ -218,9 +221,9 @@ Release 1.0 against release 1.4, from the stage's reports and the maps
    * - Upright edges at 90% or more, cases a and c
      - 4,987 and 17,362
      - 481 and 4,596
-   * - Upright use over banks 1 to 6
-     - 36 to 58%
-     - 8 to 18%
+   * - Upright use over banks 1 to 6, and its edges at 90% or more
+     - 36 to 58%, 478 to 693 a bank
+     - 8 to 18%, 0 to 28 a bank
    * - Horizontal use of the pair channels, and of the gaps between pairs
      - 49 to 58%, and 25 to 61%
      - 32 to 37%, and 4 to 9%
