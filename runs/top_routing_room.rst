@@ -335,6 +335,8 @@ Dropped trials
 Each was judged at global route on the maps rather than on the last edge,
 since the stage's figures move by a few edges between nearby placements.
 Cases a and c are with release 1.0's lane unless the row says otherwise.
+The last three rows of release 1.1 ran with the clock-tree faults of the
+Fix section mended, and the rows of release 1.2 on release 1.1's floorplan.
 
 .. list-table::
    :header-rows: 1
