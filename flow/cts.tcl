@@ -7,10 +7,43 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $layout_dont_use
 keep_planned_cells
 set_routing_layers -signal $signal_layers
+
+# Each clock gate moves to the centre of the registers that it clocks, so
+# that its tree starts among them. Placed by their data, gates stood up to
+# 376 um from that centre in the lane.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} {
+            continue
+        }
+        set box [$load getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock gate [$inst getName] clocks nothing"
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+detailed_placement
+check_placement
 estimate_parasitics -placement
 
-# clusters of at most 8 sinks and buffers at most a root distance apart,
-# because the kit's Liberty limits every fanout to 8, clock nets too
+# Clusters of at most 8 sinks, because the kit's Liberty limits every
+# fanout to 8, clock nets too. The leaves aim at 120 ps at the registers,
+# within sign-off's 150 ps at typical, since at the libraries' own 84 ps
+# they took size-8 and size-16 buffers for 8 pins. Buffers stand up to
+# 300 um apart: at 160 um the lane's tree was 18 to 22 cells deep, most of
+# them repeaters on its trunk, and at 300 um it is 12 to 14.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
     -max_skew $cts_max_skew {*}$cts_options
 report_clock_skew -digits 3

@@ -49,110 +49,108 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan; the RTL ties the scan outputs low"
 
-# the lane is fed where the top's TopMetal2 straps (6 um pairs every
-# 90.72 um) cross its TopMetal1 supply pins, the same in every lane
+# the lane is fed where the top's TopMetal2 straps (4.5 um pairs every
+# 90.09 um) cross its TopMetal1 supply pins, the same in every lane
 [power]
 sources.VDD = [
-    ["TopMetal1", 56.7, 67.71], ["TopMetal1", 56.7, 158.43], ["TopMetal1", 56.7, 249.15],
-    ["TopMetal1", 56.7, 339.87], ["TopMetal1", 56.7, 430.59], ["TopMetal1", 132.3, 67.71],
-    ["TopMetal1", 132.3, 158.43], ["TopMetal1", 132.3, 249.15], ["TopMetal1", 132.3, 339.87],
-    ["TopMetal1", 132.3, 430.59], ["TopMetal1", 207.9, 67.71], ["TopMetal1", 207.9, 158.43],
-    ["TopMetal1", 207.9, 249.15], ["TopMetal1", 207.9, 339.87], ["TopMetal1", 207.9, 430.59],
-    ["TopMetal1", 283.5, 67.71], ["TopMetal1", 283.5, 158.43], ["TopMetal1", 283.5, 249.15],
-    ["TopMetal1", 283.5, 339.87], ["TopMetal1", 283.5, 430.59], ["TopMetal1", 359.1, 67.71],
-    ["TopMetal1", 359.1, 158.43], ["TopMetal1", 359.1, 249.15], ["TopMetal1", 359.1, 339.87],
-    ["TopMetal1", 359.1, 430.59], ["TopMetal1", 434.7, 67.71], ["TopMetal1", 434.7, 158.43],
-    ["TopMetal1", 434.7, 249.15], ["TopMetal1", 434.7, 339.87], ["TopMetal1", 434.7, 430.59],
-    ["TopMetal1", 510.3, 67.71], ["TopMetal1", 510.3, 158.43], ["TopMetal1", 510.3, 249.15],
-    ["TopMetal1", 510.3, 339.87], ["TopMetal1", 510.3, 430.59], ["TopMetal1", 585.9, 67.71],
-    ["TopMetal1", 585.9, 158.43], ["TopMetal1", 585.9, 249.15], ["TopMetal1", 585.9, 339.87],
-    ["TopMetal1", 585.9, 430.59], ["TopMetal1", 661.5, 67.71], ["TopMetal1", 661.5, 158.43],
-    ["TopMetal1", 661.5, 249.15], ["TopMetal1", 661.5, 339.87], ["TopMetal1", 661.5, 430.59],
-    ["TopMetal1", 737.1, 67.71], ["TopMetal1", 737.1, 158.43], ["TopMetal1", 737.1, 249.15],
-    ["TopMetal1", 737.1, 339.87], ["TopMetal1", 737.1, 430.59], ["TopMetal1", 812.7, 67.71],
-    ["TopMetal1", 812.7, 158.43], ["TopMetal1", 812.7, 249.15], ["TopMetal1", 812.7, 339.87],
-    ["TopMetal1", 812.7, 430.59], ["TopMetal1", 888.3, 67.71], ["TopMetal1", 888.3, 158.43],
-    ["TopMetal1", 888.3, 249.15], ["TopMetal1", 888.3, 339.87], ["TopMetal1", 888.3, 430.59],
-    ["TopMetal1", 963.9, 67.71], ["TopMetal1", 963.9, 158.43], ["TopMetal1", 963.9, 249.15],
-    ["TopMetal1", 963.9, 339.87], ["TopMetal1", 963.9, 430.59], ["TopMetal1", 1039.5, 67.71],
-    ["TopMetal1", 1039.5, 158.43], ["TopMetal1", 1039.5, 249.15], ["TopMetal1", 1039.5, 339.87],
-    ["TopMetal1", 1039.5, 430.59], ["TopMetal1", 1115.1, 67.71], ["TopMetal1", 1115.1, 158.43],
-    ["TopMetal1", 1115.1, 249.15], ["TopMetal1", 1115.1, 339.87], ["TopMetal1", 1115.1, 430.59],
-    ["TopMetal1", 1190.7, 67.71], ["TopMetal1", 1190.7, 158.43], ["TopMetal1", 1190.7, 249.15],
-    ["TopMetal1", 1190.7, 339.87], ["TopMetal1", 1190.7, 430.59], ["TopMetal1", 1266.3, 67.71],
-    ["TopMetal1", 1266.3, 158.43], ["TopMetal1", 1266.3, 249.15], ["TopMetal1", 1266.3, 339.87],
-    ["TopMetal1", 1266.3, 430.59], ["TopMetal1", 1341.9, 67.71], ["TopMetal1", 1341.9, 158.43],
-    ["TopMetal1", 1341.9, 249.15], ["TopMetal1", 1341.9, 339.87], ["TopMetal1", 1341.9, 430.59],
-    ["TopMetal1", 1417.5, 67.71], ["TopMetal1", 1417.5, 158.43], ["TopMetal1", 1417.5, 249.15],
-    ["TopMetal1", 1417.5, 339.87], ["TopMetal1", 1417.5, 430.59], ["TopMetal1", 1493.1, 67.71],
-    ["TopMetal1", 1493.1, 158.43], ["TopMetal1", 1493.1, 249.15], ["TopMetal1", 1493.1, 339.87],
-    ["TopMetal1", 1493.1, 430.59], ["TopMetal1", 1568.7, 67.71], ["TopMetal1", 1568.7, 158.43],
-    ["TopMetal1", 1568.7, 249.15], ["TopMetal1", 1568.7, 339.87], ["TopMetal1", 1568.7, 430.59],
-    ["TopMetal1", 1644.3, 67.71], ["TopMetal1", 1644.3, 158.43], ["TopMetal1", 1644.3, 249.15],
-    ["TopMetal1", 1644.3, 339.87], ["TopMetal1", 1644.3, 430.59], ["TopMetal1", 1719.9, 67.71],
-    ["TopMetal1", 1719.9, 158.43], ["TopMetal1", 1719.9, 249.15], ["TopMetal1", 1719.9, 339.87],
-    ["TopMetal1", 1719.9, 430.59], ["TopMetal1", 1795.5, 67.71], ["TopMetal1", 1795.5, 158.43],
-    ["TopMetal1", 1795.5, 249.15], ["TopMetal1", 1795.5, 339.87], ["TopMetal1", 1795.5, 430.59],
-    ["TopMetal1", 1871.1, 67.71], ["TopMetal1", 1871.1, 158.43], ["TopMetal1", 1871.1, 249.15],
-    ["TopMetal1", 1871.1, 339.87], ["TopMetal1", 1871.1, 430.59], ["TopMetal1", 1946.7, 67.71],
-    ["TopMetal1", 1946.7, 158.43], ["TopMetal1", 1946.7, 249.15], ["TopMetal1", 1946.7, 339.87],
-    ["TopMetal1", 1946.7, 430.59], ["TopMetal1", 2022.3, 67.71], ["TopMetal1", 2022.3, 158.43],
-    ["TopMetal1", 2022.3, 249.15], ["TopMetal1", 2022.3, 339.87], ["TopMetal1", 2022.3, 430.59],
-    ["TopMetal1", 2097.9, 67.71], ["TopMetal1", 2097.9, 158.43], ["TopMetal1", 2097.9, 249.15],
-    ["TopMetal1", 2097.9, 339.87], ["TopMetal1", 2097.9, 430.59], ["TopMetal1", 2173.5, 67.71],
-    ["TopMetal1", 2173.5, 158.43], ["TopMetal1", 2173.5, 249.15], ["TopMetal1", 2173.5, 339.87],
-    ["TopMetal1", 2173.5, 430.59]
+    ["TopMetal1", 56.7, 70.22], ["TopMetal1", 56.7, 160.31], ["TopMetal1", 56.7, 250.4],
+    ["TopMetal1", 56.7, 340.49], ["TopMetal1", 56.7, 430.58], ["TopMetal1", 132.3, 70.22],
+    ["TopMetal1", 132.3, 160.31], ["TopMetal1", 132.3, 250.4], ["TopMetal1", 132.3, 340.49],
+    ["TopMetal1", 132.3, 430.58], ["TopMetal1", 207.9, 70.22], ["TopMetal1", 207.9, 160.31],
+    ["TopMetal1", 207.9, 250.4], ["TopMetal1", 207.9, 340.49], ["TopMetal1", 207.9, 430.58],
+    ["TopMetal1", 283.5, 70.22], ["TopMetal1", 283.5, 160.31], ["TopMetal1", 283.5, 250.4],
+    ["TopMetal1", 283.5, 340.49], ["TopMetal1", 283.5, 430.58], ["TopMetal1", 359.1, 70.22],
+    ["TopMetal1", 359.1, 160.31], ["TopMetal1", 359.1, 250.4], ["TopMetal1", 359.1, 340.49],
+    ["TopMetal1", 359.1, 430.58], ["TopMetal1", 434.7, 70.22], ["TopMetal1", 434.7, 160.31],
+    ["TopMetal1", 434.7, 250.4], ["TopMetal1", 434.7, 340.49], ["TopMetal1", 434.7, 430.58],
+    ["TopMetal1", 510.3, 70.22], ["TopMetal1", 510.3, 160.31], ["TopMetal1", 510.3, 250.4],
+    ["TopMetal1", 510.3, 340.49], ["TopMetal1", 510.3, 430.58], ["TopMetal1", 585.9, 70.22],
+    ["TopMetal1", 585.9, 160.31], ["TopMetal1", 585.9, 250.4], ["TopMetal1", 585.9, 340.49],
+    ["TopMetal1", 585.9, 430.58], ["TopMetal1", 661.5, 70.22], ["TopMetal1", 661.5, 160.31],
+    ["TopMetal1", 661.5, 250.4], ["TopMetal1", 661.5, 340.49], ["TopMetal1", 661.5, 430.58],
+    ["TopMetal1", 737.1, 70.22], ["TopMetal1", 737.1, 160.31], ["TopMetal1", 737.1, 250.4],
+    ["TopMetal1", 737.1, 340.49], ["TopMetal1", 737.1, 430.58], ["TopMetal1", 812.7, 70.22],
+    ["TopMetal1", 812.7, 160.31], ["TopMetal1", 812.7, 250.4], ["TopMetal1", 812.7, 340.49],
+    ["TopMetal1", 812.7, 430.58], ["TopMetal1", 888.3, 70.22], ["TopMetal1", 888.3, 160.31],
+    ["TopMetal1", 888.3, 250.4], ["TopMetal1", 888.3, 340.49], ["TopMetal1", 888.3, 430.58],
+    ["TopMetal1", 963.9, 70.22], ["TopMetal1", 963.9, 160.31], ["TopMetal1", 963.9, 250.4],
+    ["TopMetal1", 963.9, 340.49], ["TopMetal1", 963.9, 430.58], ["TopMetal1", 1039.5, 70.22],
+    ["TopMetal1", 1039.5, 160.31], ["TopMetal1", 1039.5, 250.4], ["TopMetal1", 1039.5, 340.49],
+    ["TopMetal1", 1039.5, 430.58], ["TopMetal1", 1115.1, 70.22], ["TopMetal1", 1115.1, 160.31],
+    ["TopMetal1", 1115.1, 250.4], ["TopMetal1", 1115.1, 340.49], ["TopMetal1", 1115.1, 430.58],
+    ["TopMetal1", 1190.7, 70.22], ["TopMetal1", 1190.7, 160.31], ["TopMetal1", 1190.7, 250.4],
+    ["TopMetal1", 1190.7, 340.49], ["TopMetal1", 1190.7, 430.58], ["TopMetal1", 1266.3, 70.22],
+    ["TopMetal1", 1266.3, 160.31], ["TopMetal1", 1266.3, 250.4], ["TopMetal1", 1266.3, 340.49],
+    ["TopMetal1", 1266.3, 430.58], ["TopMetal1", 1341.9, 70.22], ["TopMetal1", 1341.9, 160.31],
+    ["TopMetal1", 1341.9, 250.4], ["TopMetal1", 1341.9, 340.49], ["TopMetal1", 1341.9, 430.58],
+    ["TopMetal1", 1417.5, 70.22], ["TopMetal1", 1417.5, 160.31], ["TopMetal1", 1417.5, 250.4],
+    ["TopMetal1", 1417.5, 340.49], ["TopMetal1", 1417.5, 430.58], ["TopMetal1", 1493.1, 70.22],
+    ["TopMetal1", 1493.1, 160.31], ["TopMetal1", 1493.1, 250.4], ["TopMetal1", 1493.1, 340.49],
+    ["TopMetal1", 1493.1, 430.58], ["TopMetal1", 1568.7, 70.22], ["TopMetal1", 1568.7, 160.31],
+    ["TopMetal1", 1568.7, 250.4], ["TopMetal1", 1568.7, 340.49], ["TopMetal1", 1568.7, 430.58],
+    ["TopMetal1", 1644.3, 70.22], ["TopMetal1", 1644.3, 160.31], ["TopMetal1", 1644.3, 250.4],
+    ["TopMetal1", 1644.3, 340.49], ["TopMetal1", 1644.3, 430.58], ["TopMetal1", 1719.9, 70.22],
+    ["TopMetal1", 1719.9, 160.31], ["TopMetal1", 1719.9, 250.4], ["TopMetal1", 1719.9, 340.49],
+    ["TopMetal1", 1719.9, 430.58], ["TopMetal1", 1795.5, 70.22], ["TopMetal1", 1795.5, 160.31],
+    ["TopMetal1", 1795.5, 250.4], ["TopMetal1", 1795.5, 340.49], ["TopMetal1", 1795.5, 430.58],
+    ["TopMetal1", 1871.1, 70.22], ["TopMetal1", 1871.1, 160.31], ["TopMetal1", 1871.1, 250.4],
+    ["TopMetal1", 1871.1, 340.49], ["TopMetal1", 1871.1, 430.58], ["TopMetal1", 1946.7, 70.22],
+    ["TopMetal1", 1946.7, 160.31], ["TopMetal1", 1946.7, 250.4], ["TopMetal1", 1946.7, 340.49],
+    ["TopMetal1", 1946.7, 430.58], ["TopMetal1", 2022.3, 70.22], ["TopMetal1", 2022.3, 160.31],
+    ["TopMetal1", 2022.3, 250.4], ["TopMetal1", 2022.3, 340.49], ["TopMetal1", 2022.3, 430.58],
+    ["TopMetal1", 2097.9, 70.22], ["TopMetal1", 2097.9, 160.31], ["TopMetal1", 2097.9, 250.4],
+    ["TopMetal1", 2097.9, 340.49], ["TopMetal1", 2097.9, 430.58]
 ]
 sources.VSS = [
-    ["TopMetal1", 18.9, 79.71], ["TopMetal1", 18.9, 170.43], ["TopMetal1", 18.9, 261.15],
-    ["TopMetal1", 18.9, 351.87], ["TopMetal1", 18.9, 442.59], ["TopMetal1", 94.5, 79.71],
-    ["TopMetal1", 94.5, 170.43], ["TopMetal1", 94.5, 261.15], ["TopMetal1", 94.5, 351.87],
-    ["TopMetal1", 94.5, 442.59], ["TopMetal1", 170.1, 79.71], ["TopMetal1", 170.1, 170.43],
-    ["TopMetal1", 170.1, 261.15], ["TopMetal1", 170.1, 351.87], ["TopMetal1", 170.1, 442.59],
-    ["TopMetal1", 245.7, 79.71], ["TopMetal1", 245.7, 170.43], ["TopMetal1", 245.7, 261.15],
-    ["TopMetal1", 245.7, 351.87], ["TopMetal1", 245.7, 442.59], ["TopMetal1", 321.3, 79.71],
-    ["TopMetal1", 321.3, 170.43], ["TopMetal1", 321.3, 261.15], ["TopMetal1", 321.3, 351.87],
-    ["TopMetal1", 321.3, 442.59], ["TopMetal1", 396.9, 79.71], ["TopMetal1", 396.9, 170.43],
-    ["TopMetal1", 396.9, 261.15], ["TopMetal1", 396.9, 351.87], ["TopMetal1", 396.9, 442.59],
-    ["TopMetal1", 472.5, 79.71], ["TopMetal1", 472.5, 170.43], ["TopMetal1", 472.5, 261.15],
-    ["TopMetal1", 472.5, 351.87], ["TopMetal1", 472.5, 442.59], ["TopMetal1", 548.1, 79.71],
-    ["TopMetal1", 548.1, 170.43], ["TopMetal1", 548.1, 261.15], ["TopMetal1", 548.1, 351.87],
-    ["TopMetal1", 548.1, 442.59], ["TopMetal1", 623.7, 79.71], ["TopMetal1", 623.7, 170.43],
-    ["TopMetal1", 623.7, 261.15], ["TopMetal1", 623.7, 351.87], ["TopMetal1", 623.7, 442.59],
-    ["TopMetal1", 699.3, 79.71], ["TopMetal1", 699.3, 170.43], ["TopMetal1", 699.3, 261.15],
-    ["TopMetal1", 699.3, 351.87], ["TopMetal1", 699.3, 442.59], ["TopMetal1", 774.9, 79.71],
-    ["TopMetal1", 774.9, 170.43], ["TopMetal1", 774.9, 261.15], ["TopMetal1", 774.9, 351.87],
-    ["TopMetal1", 774.9, 442.59], ["TopMetal1", 850.5, 79.71], ["TopMetal1", 850.5, 170.43],
-    ["TopMetal1", 850.5, 261.15], ["TopMetal1", 850.5, 351.87], ["TopMetal1", 850.5, 442.59],
-    ["TopMetal1", 926.1, 79.71], ["TopMetal1", 926.1, 170.43], ["TopMetal1", 926.1, 261.15],
-    ["TopMetal1", 926.1, 351.87], ["TopMetal1", 926.1, 442.59], ["TopMetal1", 1001.7, 79.71],
-    ["TopMetal1", 1001.7, 170.43], ["TopMetal1", 1001.7, 261.15], ["TopMetal1", 1001.7, 351.87],
-    ["TopMetal1", 1001.7, 442.59], ["TopMetal1", 1077.3, 79.71], ["TopMetal1", 1077.3, 170.43],
-    ["TopMetal1", 1077.3, 261.15], ["TopMetal1", 1077.3, 351.87], ["TopMetal1", 1077.3, 442.59],
-    ["TopMetal1", 1152.9, 79.71], ["TopMetal1", 1152.9, 170.43], ["TopMetal1", 1152.9, 261.15],
-    ["TopMetal1", 1152.9, 351.87], ["TopMetal1", 1152.9, 442.59], ["TopMetal1", 1228.5, 79.71],
-    ["TopMetal1", 1228.5, 170.43], ["TopMetal1", 1228.5, 261.15], ["TopMetal1", 1228.5, 351.87],
-    ["TopMetal1", 1228.5, 442.59], ["TopMetal1", 1304.1, 79.71], ["TopMetal1", 1304.1, 170.43],
-    ["TopMetal1", 1304.1, 261.15], ["TopMetal1", 1304.1, 351.87], ["TopMetal1", 1304.1, 442.59],
-    ["TopMetal1", 1379.7, 79.71], ["TopMetal1", 1379.7, 170.43], ["TopMetal1", 1379.7, 261.15],
-    ["TopMetal1", 1379.7, 351.87], ["TopMetal1", 1379.7, 442.59], ["TopMetal1", 1455.3, 79.71],
-    ["TopMetal1", 1455.3, 170.43], ["TopMetal1", 1455.3, 261.15], ["TopMetal1", 1455.3, 351.87],
-    ["TopMetal1", 1455.3, 442.59], ["TopMetal1", 1530.9, 79.71], ["TopMetal1", 1530.9, 170.43],
-    ["TopMetal1", 1530.9, 261.15], ["TopMetal1", 1530.9, 351.87], ["TopMetal1", 1530.9, 442.59],
-    ["TopMetal1", 1606.5, 79.71], ["TopMetal1", 1606.5, 170.43], ["TopMetal1", 1606.5, 261.15],
-    ["TopMetal1", 1606.5, 351.87], ["TopMetal1", 1606.5, 442.59], ["TopMetal1", 1682.1, 79.71],
-    ["TopMetal1", 1682.1, 170.43], ["TopMetal1", 1682.1, 261.15], ["TopMetal1", 1682.1, 351.87],
-    ["TopMetal1", 1682.1, 442.59], ["TopMetal1", 1757.7, 79.71], ["TopMetal1", 1757.7, 170.43],
-    ["TopMetal1", 1757.7, 261.15], ["TopMetal1", 1757.7, 351.87], ["TopMetal1", 1757.7, 442.59],
-    ["TopMetal1", 1833.3, 79.71], ["TopMetal1", 1833.3, 170.43], ["TopMetal1", 1833.3, 261.15],
-    ["TopMetal1", 1833.3, 351.87], ["TopMetal1", 1833.3, 442.59], ["TopMetal1", 1908.9, 79.71],
-    ["TopMetal1", 1908.9, 170.43], ["TopMetal1", 1908.9, 261.15], ["TopMetal1", 1908.9, 351.87],
-    ["TopMetal1", 1908.9, 442.59], ["TopMetal1", 1984.5, 79.71], ["TopMetal1", 1984.5, 170.43],
-    ["TopMetal1", 1984.5, 261.15], ["TopMetal1", 1984.5, 351.87], ["TopMetal1", 1984.5, 442.59],
-    ["TopMetal1", 2060.1, 79.71], ["TopMetal1", 2060.1, 170.43], ["TopMetal1", 2060.1, 261.15],
-    ["TopMetal1", 2060.1, 351.87], ["TopMetal1", 2060.1, 442.59], ["TopMetal1", 2135.7, 79.71],
-    ["TopMetal1", 2135.7, 170.43], ["TopMetal1", 2135.7, 261.15], ["TopMetal1", 2135.7, 351.87],
-    ["TopMetal1", 2135.7, 442.59]
+    ["TopMetal1", 18.9, 79.72], ["TopMetal1", 18.9, 169.81], ["TopMetal1", 18.9, 259.9],
+    ["TopMetal1", 18.9, 349.99], ["TopMetal1", 18.9, 440.08], ["TopMetal1", 94.5, 79.72],
+    ["TopMetal1", 94.5, 169.81], ["TopMetal1", 94.5, 259.9], ["TopMetal1", 94.5, 349.99],
+    ["TopMetal1", 94.5, 440.08], ["TopMetal1", 170.1, 79.72], ["TopMetal1", 170.1, 169.81],
+    ["TopMetal1", 170.1, 259.9], ["TopMetal1", 170.1, 349.99], ["TopMetal1", 170.1, 440.08],
+    ["TopMetal1", 245.7, 79.72], ["TopMetal1", 245.7, 169.81], ["TopMetal1", 245.7, 259.9],
+    ["TopMetal1", 245.7, 349.99], ["TopMetal1", 245.7, 440.08], ["TopMetal1", 321.3, 79.72],
+    ["TopMetal1", 321.3, 169.81], ["TopMetal1", 321.3, 259.9], ["TopMetal1", 321.3, 349.99],
+    ["TopMetal1", 321.3, 440.08], ["TopMetal1", 396.9, 79.72], ["TopMetal1", 396.9, 169.81],
+    ["TopMetal1", 396.9, 259.9], ["TopMetal1", 396.9, 349.99], ["TopMetal1", 396.9, 440.08],
+    ["TopMetal1", 472.5, 79.72], ["TopMetal1", 472.5, 169.81], ["TopMetal1", 472.5, 259.9],
+    ["TopMetal1", 472.5, 349.99], ["TopMetal1", 472.5, 440.08], ["TopMetal1", 548.1, 79.72],
+    ["TopMetal1", 548.1, 169.81], ["TopMetal1", 548.1, 259.9], ["TopMetal1", 548.1, 349.99],
+    ["TopMetal1", 548.1, 440.08], ["TopMetal1", 623.7, 79.72], ["TopMetal1", 623.7, 169.81],
+    ["TopMetal1", 623.7, 259.9], ["TopMetal1", 623.7, 349.99], ["TopMetal1", 623.7, 440.08],
+    ["TopMetal1", 699.3, 79.72], ["TopMetal1", 699.3, 169.81], ["TopMetal1", 699.3, 259.9],
+    ["TopMetal1", 699.3, 349.99], ["TopMetal1", 699.3, 440.08], ["TopMetal1", 774.9, 79.72],
+    ["TopMetal1", 774.9, 169.81], ["TopMetal1", 774.9, 259.9], ["TopMetal1", 774.9, 349.99],
+    ["TopMetal1", 774.9, 440.08], ["TopMetal1", 850.5, 79.72], ["TopMetal1", 850.5, 169.81],
+    ["TopMetal1", 850.5, 259.9], ["TopMetal1", 850.5, 349.99], ["TopMetal1", 850.5, 440.08],
+    ["TopMetal1", 926.1, 79.72], ["TopMetal1", 926.1, 169.81], ["TopMetal1", 926.1, 259.9],
+    ["TopMetal1", 926.1, 349.99], ["TopMetal1", 926.1, 440.08], ["TopMetal1", 1001.7, 79.72],
+    ["TopMetal1", 1001.7, 169.81], ["TopMetal1", 1001.7, 259.9], ["TopMetal1", 1001.7, 349.99],
+    ["TopMetal1", 1001.7, 440.08], ["TopMetal1", 1077.3, 79.72], ["TopMetal1", 1077.3, 169.81],
+    ["TopMetal1", 1077.3, 259.9], ["TopMetal1", 1077.3, 349.99], ["TopMetal1", 1077.3, 440.08],
+    ["TopMetal1", 1152.9, 79.72], ["TopMetal1", 1152.9, 169.81], ["TopMetal1", 1152.9, 259.9],
+    ["TopMetal1", 1152.9, 349.99], ["TopMetal1", 1152.9, 440.08], ["TopMetal1", 1228.5, 79.72],
+    ["TopMetal1", 1228.5, 169.81], ["TopMetal1", 1228.5, 259.9], ["TopMetal1", 1228.5, 349.99],
+    ["TopMetal1", 1228.5, 440.08], ["TopMetal1", 1304.1, 79.72], ["TopMetal1", 1304.1, 169.81],
+    ["TopMetal1", 1304.1, 259.9], ["TopMetal1", 1304.1, 349.99], ["TopMetal1", 1304.1, 440.08],
+    ["TopMetal1", 1379.7, 79.72], ["TopMetal1", 1379.7, 169.81], ["TopMetal1", 1379.7, 259.9],
+    ["TopMetal1", 1379.7, 349.99], ["TopMetal1", 1379.7, 440.08], ["TopMetal1", 1455.3, 79.72],
+    ["TopMetal1", 1455.3, 169.81], ["TopMetal1", 1455.3, 259.9], ["TopMetal1", 1455.3, 349.99],
+    ["TopMetal1", 1455.3, 440.08], ["TopMetal1", 1530.9, 79.72], ["TopMetal1", 1530.9, 169.81],
+    ["TopMetal1", 1530.9, 259.9], ["TopMetal1", 1530.9, 349.99], ["TopMetal1", 1530.9, 440.08],
+    ["TopMetal1", 1606.5, 79.72], ["TopMetal1", 1606.5, 169.81], ["TopMetal1", 1606.5, 259.9],
+    ["TopMetal1", 1606.5, 349.99], ["TopMetal1", 1606.5, 440.08], ["TopMetal1", 1682.1, 79.72],
+    ["TopMetal1", 1682.1, 169.81], ["TopMetal1", 1682.1, 259.9], ["TopMetal1", 1682.1, 349.99],
+    ["TopMetal1", 1682.1, 440.08], ["TopMetal1", 1757.7, 79.72], ["TopMetal1", 1757.7, 169.81],
+    ["TopMetal1", 1757.7, 259.9], ["TopMetal1", 1757.7, 349.99], ["TopMetal1", 1757.7, 440.08],
+    ["TopMetal1", 1833.3, 79.72], ["TopMetal1", 1833.3, 169.81], ["TopMetal1", 1833.3, 259.9],
+    ["TopMetal1", 1833.3, 349.99], ["TopMetal1", 1833.3, 440.08], ["TopMetal1", 1908.9, 79.72],
+    ["TopMetal1", 1908.9, 169.81], ["TopMetal1", 1908.9, 259.9], ["TopMetal1", 1908.9, 349.99],
+    ["TopMetal1", 1908.9, 440.08], ["TopMetal1", 1984.5, 79.72], ["TopMetal1", 1984.5, 169.81],
+    ["TopMetal1", 1984.5, 259.9], ["TopMetal1", 1984.5, 349.99], ["TopMetal1", 1984.5, 440.08],
+    ["TopMetal1", 2060.1, 79.72], ["TopMetal1", 2060.1, 169.81], ["TopMetal1", 2060.1, 259.9],
+    ["TopMetal1", 2060.1, 349.99], ["TopMetal1", 2060.1, 440.08], ["TopMetal1", 2135.7, 79.72],
+    ["TopMetal1", 2135.7, 169.81], ["TopMetal1", 2135.7, 259.9], ["TopMetal1", 2135.7, 349.99],
+    ["TopMetal1", 2135.7, 440.08]
 ]
 
 [files]

@@ -1,7 +1,9 @@
 # floorplan
 set site CoreSite
 set core_margin 3.78
-set die_width 2201.76
+# The width is the rectangle at 54% over the height (spec, Lane outline),
+# rounded to the site. The clock-gated lane places 593,600 um2.
+set die_width 2154.24
 set die_height 510.3
 set utilization_target 54.0
 set utilization_tolerance 2.0
@@ -37,9 +39,9 @@ set scan_first_bit 0
 
 # clock tree and repair
 set cts_cluster_size 8
-set cts_buffer_distance 160.0
+set cts_buffer_distance 300.0
 set cts_max_skew 0.15
-set cts_options {}
+set cts_options {-max_slew 0.12}
 set sram_clock_pins {u_capture_buffer.u_sram/A_CLK u_capture_buffer.u_sram/B_CLK}
 set sram_hold_margin 0.1
 set setup_margin 0.0

@@ -3,7 +3,7 @@ set site CoreSite
 set site_width 0.48
 set core_margin 3.78
 set row_height 3.78
-set lane_width 2201.76
+set lane_width 2154.24
 set lane_height 510.3
 set west_strip 90.24
 # The global router's gcells are 7.2 um square from the die's corner. Where
@@ -106,12 +106,12 @@ set scan_strip_gap 500.0
 
 # clock tree and repair
 set cts_cluster_size 8
-set cts_buffer_distance 160.0
+set cts_buffer_distance 300.0
 set cts_max_skew 0.3
 # Left to itself the tree builder drove the 1.3 mm from the clock pin to the
 # tree's root through a chain of size-2 inverters, 2.3 ns of the 4.8 ns of
 # insertion; the root gets the kit's strongest buffer.
-set cts_options {-root_buf sg13g2_buf_16}
+set cts_options {-root_buf sg13g2_buf_16 -max_slew 0.12}
 set clock_entry_cell sg13g2_buf_16
 set sram_clock_pins {u_census*/A_CLK}
 set sram_hold_margin 0.1
