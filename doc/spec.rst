@@ -733,8 +733,8 @@ grid (3.78 um).
 Lane outline
 ~~~~~~~~~~~~
 
-Synthesis of ``plh_lane`` gave 22,299 cells, 5,181 of them registers, and
-514,356 um2 with the capture buffer. Scan twins and placement repair are
+Synthesis of ``plh_lane`` gives 20,805 cells, 5,181 of them registers, and
+501,498 um2 with the capture buffer. Scan twins and placement repair are
 counted from the placed lane, since both grow the area after synthesis.
 
 .. list-table::
@@ -743,21 +743,23 @@ counted from the placed lane, since both grow the area after synthesis.
    * - Item
      - Area (um2)
    * - Standard cells after synthesis
-     - 418,089
+     - 405,231
    * - Standard cells after scan swap and placement repair (measured)
-     - 510,436
+     - 497,309
    * - Capture buffer (702.83 x 136.97 um)
      - 96,267
    * - Total
-     - 606,703
+     - 593,576
    * - Lane rectangle at 54%
-     - 1,123,524
+     - 1,099,215
 
 The height follows from the top outline below. With 135 rows (510.30 um)
-the width is the rectangle over the height, rounded to the site, 4,587
-sites or 2,201.76 um. The lane is 2,201.76 x 510.30 um (1,123,558 um2), and
-the placed lane measures 54.0%. The clock tree and hold repair raise this to
-55.8% before routing. Rows stop one row short of the north and south edges,
+the width is the rectangle over the height, rounded up to the site, 4,488
+sites or 2,154.24 um. The lane is 2,154.24 x 510.30 um (1,099,309 um2), and
+the placed lane measures 53.9%. The clock tree and hold repair raise this to
+55.6% before routing. The placed area was measured with the clock-gated
+RTL on the 2,201.76 um lane of releases 1.0 to 1.4, where it stood at 52.8%,
+because the gates replace the multiplexers that held those registers. Rows stop one row short of the north and south edges,
 because the vias of the edge rails would otherwise reach past the lane. The
 capture buffer sits at the north edge of the rows, in the middle, with a
 10 um keep-out.
@@ -784,16 +786,16 @@ the channel east of the lanes and the column leave.
      - 0 to 90.24
      - whole height
    * - Lane K (K = 0 to 3), R0
-     - 90.24 to 2,292.00
+     - 90.24 to 2,244.48
      - 234.36 + 540.54 K, 510.30 high
    * - Plain channel above lanes 0 to 2
-     - 90.24 to 2,292.00
+     - 90.24 to 2,244.48
      - 30.24 high (8 rows)
    * - Channel east of the lanes
-     - 2,292.00 to 2,362.08
+     - 2,244.48 to 2,314.56
      - whole height, no rows
    * - Report builder's strip
-     - 2,362.08 to 2,793.12 (431.04 wide)
+     - 2,314.56 to 2,793.12 (478.56 wide)
      - whole height
    * - Census read corridor, in the strip
      - 2,728.12 to 2,788.12
@@ -802,7 +804,7 @@ the channel east of the lanes and the column leave.
      - 2,793.12 to 3,577.60
      - banks 784.48 x 191.34
    * - Margin above lane 3
-     - 90.24 to 2,292.00
+     - 90.24 to 2,244.48
      - 18.90 high
 
 The die is 234.36 + 4 x 510.30 + 3 x 30.24 + 18.90 = 2,385.18 um high and
