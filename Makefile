@@ -353,6 +353,17 @@ check-em:
 	$(foreach level,$(LEVELS),python3 checks/em.py $(SIGNOFF_OUT)/$(level)/layout/final.def --tech $(TECH_LEF) \
 	    --current $(SIGNOFF_OUT)/$(level)/ir/VDD.current.csv $(SIGNOFF_OUT)/$(level)/ir/VSS.current.csv$(newline))
 
+# power by unit and class from sign-off's per-instance tables of both
+# levels; POWER_SOURCE names the build in the tables' first line
+POWER_TABLE ?= $(CHECKS_OUT)/power_tables.rst
+POWER_SOURCE ?= $(SIGNOFF_OUT)
+POWER_TITLE ?= Power by unit and class
+
+power-table:
+	python3 checks/power_table.py --signoff $(SIGNOFF_OUT) --source "$(POWER_SOURCE)" --title "$(POWER_TITLE)" \
+	    --out $(POWER_TABLE) $(LEVELS)
+.PHONY: power-table
+
 # scan shift through every chain and a four-state reset, on the sign-off
 # netlists with the kit's cell and SRAM models; FUNCTIONAL selects the
 # SRAMs' behavioural model
