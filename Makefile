@@ -443,6 +443,69 @@ endef
 
 $(foreach run,$(CENSUS_PIN_RUNS),$(eval $(call census_pin_rules,$(run))))
 
+# each clock gate's enabled share of the workload's cycles against its bound
+# in the specification, from a counter bound to every gate of the RTL, in
+# the workload run of each level's testbench as the design's JSON gives it
+GATE_DUTY_OUT = $(CHECKS_OUT)/gate_duty
+GATE_DUTY_SPEC := doc/spec.rst
+bench_field = $(shell python3 -c 'import json,sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+    print(" ".join(value) if isinstance(value, list) else value)' $(call design_json,$(1)) $(2))
+workload_args = $(shell python3 -c 'import json,sys; runs = [run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+    if run.split() == ["+case=workload"]]; print(runs[0] if len(runs) == 1 else "")' $(call design_json,$(1)))
+gate_duty_judge = python3 checks/gate_duty.py --spec $(GATE_DUTY_SPEC) \
+    --run $(subst plh_,,$(1)) $(call bench_field,$(1),top).dut $(2)/workload.log
+
+# $(call gate_duty_top,rtl files,work folder)
+gate_duty_top = $(call simulate,$(call bench_field,plh_top,top),$(CELL_MODELS) $(SRAM_MODELS_plh_top) $(1) \
+    $(call bench_field,plh_top,files) checks/gate_duty.sv $(call workload_args,plh_top),$(call bench_field,plh_top,inc),\
+    FUNCTIONAL GATE_DUTY_RESET=$(call bench_field,plh_top,top).rst_n,$(2)/workload.log)
+
+check-gate-duty-top:
+	@mkdir -p $(GATE_DUTY_OUT)/plh_top
+	@test -n "$(call workload_args,plh_top)" || { echo "design.json names no single workload run"; exit 1; }
+	$(call gate_duty_top,$(call rtl_files,plh_top),$(GATE_DUTY_OUT)/plh_top)
+	$(call gate_duty_judge,plh_top,$(GATE_DUTY_OUT)/plh_top) --report $(GATE_DUTY_OUT)/plh_top/duty.rpt
+
+# The simulator refuses a statement of the lane's testbench (an assignment
+# pattern inside a queue concatenation), so the lane runs in Verilator, as
+# sign-off runs it. Its long initial process is compiled without
+# optimisation, in about two minutes; at -Os it had not finished after fifteen.
+GATE_DUTY_LANE = $(GATE_DUTY_OUT)/plh_lane
+check-gate-duty-lane:
+	@mkdir -p $(GATE_DUTY_LANE)
+	@test -n "$(call workload_args,plh_lane)" || { echo "the lane's JSON names no single workload run"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY --x-initial unique --x-assign unique -DFUNCTIONAL -DGATE_DUTY_RESET=$(call bench_field,plh_lane,top).rst_n \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j $(THREADS) --Mdir $(GATE_DUTY_LANE)/obj \
+	    --top-module $(call bench_field,plh_lane,top) -o bench $(foreach folder,$(call bench_field,plh_lane,inc),-I$(folder)) \
+	    $(CELL_MODELS) $(SRAM_MODELS_plh_lane) $(call rtl_files,plh_lane) $(call bench_field,plh_lane,files) checks/gate_duty.sv \
+	    > $(GATE_DUTY_LANE)/build.log 2>&1 || { tail -30 $(GATE_DUTY_LANE)/build.log; exit 1; }
+	$(GATE_DUTY_LANE)/obj/bench $(call workload_args,plh_lane) > $(GATE_DUTY_LANE)/workload.log 2>&1 || \
+	    { tail -30 $(GATE_DUTY_LANE)/workload.log; exit 1; }
+	$(call gate_duty_judge,plh_lane,$(GATE_DUTY_LANE)) --report $(GATE_DUTY_LANE)/duty.rpt
+
+# the check must fail on a copy of the RTL with one gate's enable tied high,
+# naming that gate, whatever the testbench makes of the copy (the decoder's
+# gate tied high passes the top's testbench)
+GATE_DUTY_TIED_SOURCE := rtl/plh_rm_decoder.v
+GATE_DUTY_TIED_GATE := u_rm_decoder.u_clock_gate
+GATE_DUTY_TIED = $(GATE_DUTY_OUT)/tied
+check-gate-duty-tied:
+	@mkdir -p $(GATE_DUTY_TIED)
+	python3 checks/gate_duty.py --tie $(GATE_DUTY_TIED_SOURCE) $(lastword $(subst ., ,$(GATE_DUTY_TIED_GATE))) \
+	    $(GATE_DUTY_TIED)/$(notdir $(GATE_DUTY_TIED_SOURCE))
+	@! cmp -s $(GATE_DUTY_TIED_SOURCE) $(GATE_DUTY_TIED)/$(notdir $(GATE_DUTY_TIED_SOURCE))
+	@test -n "$(call workload_args,plh_top)" || { echo "design.json names no single workload run"; exit 1; }
+	-$(call gate_duty_top,$(patsubst $(GATE_DUTY_TIED_SOURCE),$(GATE_DUTY_TIED)/$(notdir $(GATE_DUTY_TIED_SOURCE)),\
+	    $(call rtl_files,plh_top)),$(GATE_DUTY_TIED))
+	@if $(call gate_duty_judge,plh_top,$(GATE_DUTY_TIED)) > $(GATE_DUTY_TIED)/judged.txt 2>&1; then \
+	    echo "the check passed the copy with the enable of $(GATE_DUTY_TIED_GATE) tied high"; exit 1; fi
+	@grep -E '^FAIL ([^ ]*\.)?$(subst .,\.,$(GATE_DUTY_TIED_GATE)) is enabled on' $(GATE_DUTY_TIED)/judged.txt || \
+	    { cat $(GATE_DUTY_TIED)/judged.txt; echo "the check failed, but named no tied gate $(GATE_DUTY_TIED_GATE)"; exit 1; }
+
+check-gate-duty: check-gate-duty-top check-gate-duty-lane check-gate-duty-tied
+.PHONY: check-gate-duty check-gate-duty-top check-gate-duty-lane check-gate-duty-tied
+
 # antennas across the lanes' edges, which the abstracts hide from the layout
 # tool's check and from sign-off's: a stricter copy of the kit's deck, written
 # at run time, on the top's GDS with the lanes merged in, and first on a
@@ -458,9 +521,9 @@ check-antenna-strict:
 	    --work $(CHECKS_OUT)/antenna_plh_top --threads $(THREADS)
 
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
-    check-census check-census-pins check-antenna-strict
+    check-census check-census-pins check-gate-duty check-antenna-strict
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
-    check-reset check-census check-census-pins check-antenna-strict
+    check-reset check-census check-census-pins check-gate-duty check-antenna-strict
 
 # tables of doc/integration.rst from a signed-off build, which TABLES_FROM
 # names as the document cites it; make checks times only the slow and fast

@@ -1047,6 +1047,92 @@ lane pins, about 3.5 ns in all against the limit of 5.1 ns, with a skew of
 at most 0.8 ns across both levels at every corner, measured flat. Every SRAM
 clock pin is clocked no later than the flop that captures its output.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``plh_clock_gate``, which holds one
+``sg13g2_slgcp_1``, and its test enable is ``scan_en``. A gate passes the
+clock on the cycles whose rising edge finds ``enable`` or ``test_enable``
+high. An enable stuck at one can leave the function unchanged, where no
+functional test sees it, so each gate is held to the share of the
+workload's cycles given below. The share is taken over the rising edges
+after the testbench releases its reset, in the workload run of each
+level's testbench. A gate inside a lane is named by its path below the
+lane, and keeps its bound in the lane's run and in every lane of the
+top's. A star in a path stands for any part of one name between dots.
+Every gate must match exactly one row, so a new gate needs a row of its
+own (``make check-gate-duty``).
+
+The workload spreads its beats evenly over the six carriers of a lane, so
+each carrier's context is written on about one cycle in six. Each bound
+lies a fifth or more above the largest share measured in either run, and
+at 0.5% or more, so that it still holds after small changes to the logic
+behind an enable, and far below the 100% of an enable stuck at one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate instance
+     - Registers
+     - Enabled at most (%)
+     - Reason
+   * - lane
+     - ``u_carrier_ctx.g_prev[*].u_gate``
+     - the carrier's previous symbol (``prev``, 16)
+     - 20
+     - written on the carrier's own beats
+   * - lane
+     - ``u_carrier_ctx.g_window[*].u_gate``
+     - the carrier's context entry (``entry``, 87)
+     - 20
+     - written back one stage after the carrier's own beats
+   * - lane
+     - ``u_frame_lock.g_carrier[*].u_gate``
+     - the carrier's lock entry (``entry``, 43)
+     - 20
+     - written on the carrier's beats and results
+   * - lane
+     - ``u_rm_decoder.u_clock_gate``
+     - the decoder's datapath (2,384)
+     - 6
+     - runs for the steps of one decoding a candidate
+   * - lane
+     - ``u_esn0.u_clock_gate``
+     - the estimator's datapath (334)
+     - 3
+     - runs for the words of one estimate a candidate
+   * - lane
+     - ``u_config.u_settings_gate``
+     - threshold, hit and miss counts (11)
+     - 0.5
+     - configuration writes only
+   * - lane
+     - ``u_config.u_drops_gate``
+     - drop counter (16)
+     - 0.5
+     - counts dropped candidates
+   * - lane
+     - ``u_config.u_events_gate``
+     - event counter (16)
+     - 0.5
+     - counts header events
+   * - top
+     - ``u_census*.u_capture_gate``
+     - census read data (``entry``, 64)
+     - 0.5
+     - host reads of the census
+   * - top
+     - ``u_census*.u_update_gate``
+     - update operands and address (33)
+     - 1.5
+     - the 512-cycle clear after reset and one update an event
+   * - top
+     - ``u_config.u_wdata_gate``
+     - lane write data (``cfg_wdata``, 5)
+     - 0.5
+     - lane configuration writes only
+
 Power
 -----
 

@@ -82,6 +82,12 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - not run (the check came with release 1.4)
      - the probe layout fails with 14 markers, the top's GDS with the
        lanes merged in gives none (31 rules)
+   * - ``check-gate-duty-LEVEL`` (lane, top) and ``check-gate-duty-tied``
+     - ``checks/gate_duty.sv``, bound to every clock gate of the workload
+       run of each level's testbench, and ``checks/gate_duty.py``
+     - not run (the check came with release 1.5)
+     - every gate within the specification's bound at both levels
+       (Clock-gate enabled shares, below)
 
 Every check ran inside ``make signoff`` on the sign-off folders of the same
 run. When the checks were first written, the flat checks and the
@@ -190,6 +196,79 @@ the read data of such a cycle, and sign-off's bench may not reach inside
 the design, so ``make check-census-pins`` checks that pin rule at every
 census macro apart and fails on this mutant (table below).
 
+Clock-gate enabled shares
+-------------------------
+
+A counter bound to every ``plh_clock_gate`` counts the rising edges after
+the testbench's reset is released and those that find ``enable`` or
+``test_enable`` high, in the workload run that each level's JSON names
+(``+case=workload``). The top runs in the simulator, in four states. The
+simulator refuses a statement of the lane's testbench, so the lane runs in
+Verilator, as sign-off runs it. ``checks/gate_duty.py`` finds each gate's
+row in the specification (Clock, Clock gates) by its path, below the lane
+for a gate inside one, and fails on a gate with no row or two, a row with
+no gate, a share over its bound and a run without ``BENCH PASS``. On the
+RTL of release 1.4, with 8 threads, ``check-gate-duty-top`` took 5 s and
+``check-gate-duty-lane`` 1 min 53 s, nearly all of it the compiler on the
+lane's testbench. No enable was unknown after the reset in the top's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate instance
+     - Lane run, 105,426 cycles (%)
+     - Top run, 57,301 cycles, every lane (%)
+     - Bound (%)
+   * - ``u_carrier_ctx.g_prev[*].u_gate``
+     - 16.442 to 16.443
+     - 14.438 to 14.618
+     - 20
+   * - ``u_carrier_ctx.g_window[*].u_gate``
+     - 16.442 to 16.443
+     - 14.438 to 14.618
+     - 20
+   * - ``u_frame_lock.g_carrier[*].u_gate``
+     - 16.449 to 16.451
+     - 14.447 to 14.628
+     - 20
+   * - ``u_rm_decoder.u_clock_gate``
+     - 4.072
+     - 4.241 to 4.948
+     - 6
+   * - ``u_esn0.u_clock_gate``
+     - 1.760
+     - 1.832 to 2.138
+     - 3
+   * - ``u_config.u_settings_gate``
+     - 0.001
+     - 0.005
+     - 0.5
+   * - ``u_config.u_drops_gate``
+     - 0.001
+     - 0.005
+     - 0.5
+   * - ``u_config.u_events_gate``
+     - 0.051
+     - 0.058 to 0.066
+     - 0.5
+   * - ``u_census*.u_capture_gate`` (top)
+     -
+     - 0.010 to 0.031
+     - 0.5
+   * - ``u_census*.u_update_gate`` (top)
+     -
+     - 0.907 to 0.918
+     - 1.5
+   * - ``u_config.u_wdata_gate`` (top)
+     -
+     - 0.000
+     - 0.5
+
+The shares agree with sign-off's gate-level activity of release 1.4
+(``runs/power_tables_1.4.rst``), which counts the reset cycles too: 16.45%
+for a carrier's gates in the lane, 4.07% for the decoder, 1.76% for the
+estimator and 0.94% for a census bank's update gate.
+
 Failing runs on bad inputs
 --------------------------
 
@@ -267,6 +346,14 @@ Each script was run once on an input made wrong on purpose, and failed
        ``check-antenna-strict``
      - ``31 rules run, 14 markers`` (``Ant.b`` on each of seven layers), and
        the check goes on only because the probe fails
+   * - gate_duty.py (``check-gate-duty-tied``)
+     - a copy of the decoder's RTL, written at run time, with the enable of
+       ``u_rm_decoder.u_clock_gate`` tied to ``1'b1``, in the top's run;
+       part of every ``make check-gate-duty``
+     - the testbench still ends in ``BENCH PASS``; ``FAIL
+       u_lane0.u_rm_decoder.u_clock_gate is enabled on 100.000% of 57301
+       workload cycles, over its bound of 6%``, the same for lanes 1 to 3,
+       exit 1
 
 The flat-timing and insertion failures were run on top parasitics from a
 separate extraction (nominal rules), since the top's sign-off had not yet

@@ -38,6 +38,10 @@ check census make BUILD="$build" THREADS="$threads" check-census
 # the census memory pin rule at every census macro, in the top testbench's cases
 check census_pins make BUILD="$build" THREADS="$threads" check-census-pins
 
+# each clock gate's enabled share of the top's workload, every lane's gates
+# included, and the failing run with one enable tied high
+check gate_duty make BUILD="$build" THREADS="$threads" check-gate-duty-top check-gate-duty-tied
+
 # the lane through placement, with its constraint, macro, supply, floorplan and scan checks
 check lane_flow make BUILD="$build" THREADS="$threads" ci-flow
 
