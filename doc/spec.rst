@@ -1117,6 +1117,66 @@ behind an enable, and far below the 100% of an enable stuck at one.
      - event counter (16)
      - 0.5
      - counts header events
+   * - lane
+     - ``u_capture.g_slot[*].u_state_gate``
+     - the slot's state, owner, word count, expected and offset flags (12)
+     - 1
+     - taken, written, started or freed
+   * - lane
+     - ``u_capture.g_slot[*].u_record_gate``
+     - the slot's request fields, score to hit (68)
+     - 0.5
+     - taken by a candidate
+   * - lane
+     - ``u_capture.u_older_gate``
+     - completion order (56)
+     - 0.5
+     - a capture completing
+   * - lane
+     - ``u_capture.u_fresh_gate``
+     - completion flags (8)
+     - 0.5
+     - a capture completing and the edge after
+   * - lane
+     - ``u_capture.u_service_gate``
+     - service spacing counter, start and slot (16)
+     - 8
+     - counts the 108 cycles after each service start
+   * - lane
+     - ``u_capture.u_write_gate``
+     - port A address and data (40)
+     - 2.5
+     - each word written to the capture buffer
+   * - lane
+     - ``u_frame_lock.u_held_gate``
+     - held decode result (19)
+     - 0.5
+     - decode results
+   * - lane
+     - ``u_frame_lock.u_result1_gate``
+     - first result stage (38)
+     - 0.5
+     - header events
+   * - lane
+     - ``u_frame_lock.u_result2_gate``
+     - second result stage (39)
+     - 0.5
+     - the edge after a header event
+   * - lane
+     - ``u_frame_lock.u_bumped_gate``
+     - sequence bump flags (6)
+     - 0.5
+     - a capture taken and the edge after
+   * - lane
+     - ``u_hdr_out.u_result_gate``
+     - header event fields (59)
+     - 0.5
+     - decode results
+   * - lane
+     - ``u_hdr_out.u_noise_gate``
+     - header noise energy (12)
+     - 0.5
+     - estimates
    * - top
      - ``u_census*.u_capture_gate``
      - census read data (``entry``, 64)
@@ -1132,6 +1192,36 @@ behind an enable, and far below the 100% of an enable stuck at one.
      - lane write data (``cfg_wdata``, 5)
      - 0.5
      - lane configuration writes only
+   * - top
+     - ``u_report.g_entry[*].u_gate``
+     - report queue entry (73)
+     - 0.5
+     - an event written to that entry
+   * - top
+     - ``u_report.u_response_gate``
+     - response slot (91)
+     - 0.5
+     - a host response loaded
+   * - top
+     - ``u_host_parser.u_request_gate``
+     - request word (32)
+     - 0.5
+     - the first word of each host packet
+   * - top
+     - ``u_config.u_events_dropped_gate``
+     - dropped event counter (16)
+     - 0.5
+     - events that find the report queue full
+   * - top
+     - ``u_config.u_malformed_gate``
+     - malformed packet counter (16)
+     - 0.5
+     - malformed host packets
+   * - top
+     - ``u_config.g_beats.u_gate``
+     - dropped beat counter (16)
+     - 35
+     - beats whose tag is past the carriers, on 28% of the workload's cycles
 
 Power
 -----
