@@ -407,3 +407,82 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - Rows 36 to 38 keep them. No check in CI reads the documents, so
        these rows are covered by review against the release's record.
      - rows 36 to 38
+   * - 40
+     - Sign-off's power table of release 1.4 showed all 763 registers of
+       ``u_capture`` clocked on every cycle, 3.64 mW of the lane's
+       17.80 mW, although they change only when a capture takes a slot,
+       writes a word, starts or ends its service, or completes.
+     - medium
+     - RTL change after freeze. Each slot has one gate for its state (12
+       registers) and one for its request fields (68), and the completion
+       order (56), completion flags (8), service counter (16) and port A's
+       address and data (40) have one each. Port A's address and data load
+       only with a write, the only cycle on which port A reads them.
+     - every lane testbench run, unchanged; sign-off's coverage, mutant,
+       gate-level and equivalence checks; ``make check-gate-duty``; the
+       power tables in ``runs/power.rst``
+   * - 41
+     - The same table showed the header event's 71 field registers
+       (``u_hdr_out``) and the frame lock's held result and two result
+       stages (96 registers, ``u_frame_lock``) clocked on every cycle,
+       though they change only with a decode result or a header event.
+     - low
+     - RTL change after freeze. The header fields and the noise energy
+       have a gate each, on their valid. The held result loads with a
+       decode result, and each result stage only with its own valid, since
+       every use of a stage's fields is qualified by that valid. The
+       sequence bump flags have a gate of their own.
+     - as row 40
+   * - 42
+     - At the top, the report builder's queue (584 registers, 2.51 mW) and
+       response slot (91) were clocked on every cycle, and so were the host
+       request word (32) and the three status counters (48), which change
+       only with an event, a response or a packet.
+     - medium
+     - RTL change after freeze. Each queue entry has a gate on its write,
+       and the response slot, request word and each counter one on their
+       own enables. The stations, whose registers load a new beat on most
+       cycles, stay on the free-running clock.
+     - every top testbench run, unchanged; sign-off's coverage, mutant,
+       gate-level and equivalence checks; ``make check-gate-duty``; the
+       power tables in ``runs/power.rst``
+   * - 43
+     - After gating, the lane's clock tree still drew a quarter of the
+       lane's power. Its leaves aimed at the libraries' slew of 84 ps and
+       took size-8 and size-16 buffers for eight clock pins, and its trunk
+       took a repeater every 160 um, 18 to 22 cells from the pin to a
+       register.
+     - low
+     - The tree's leaves aim at 120 ps at the slow corner, within
+       sign-off's 150 ps at typical, and its buffers stand up to 300 um
+       apart (12 to 14 cells deep in the lane).
+     - sign-off's ``clocks`` check (slew at every clock pin); ``make
+       check-insertion``; the clock network rows of ``runs/power.rst``
+   * - 44
+     - The placer put each clock gate by its enable logic, up to 376 um
+       from the registers that it clocks, so the gated tree started far
+       from its loads.
+     - low
+     - Before the tree is built, each gate moves to the centre of the
+       registers that it clocks.
+     - the gate distances in ``runs/power.rst``
+   * - 45
+     - With the gates in place of the enable multiplexers, the placed lane
+       stood at 52.8% of its 2,201.76 x 510.30 um outline, outside the 54%
+       that the requirements set for a lane.
+     - medium
+     - The lane is narrowed to 2,154.24 um (4,488 sites), and the top's
+       report builder strip widens by the same 47.52 um. Heights, pitches,
+       channels and the die are unchanged.
+     - ``make check-floorplan``
+   * - 46
+     - A clock gate whose enable is stuck at one changes no output, so no
+       functional test and no mutant sees it, and the power it costs shows
+       only in a power run.
+     - medium
+     - The specification bounds each gate's enabled share of the
+       workload's cycles, and a counter bound to every gate checks the
+       bound at both levels. A copy of the decoder with its gate's enable
+       tied high must fail the check.
+     - ``make check-gate-duty`` (in ``make checks`` and, for the top's run,
+       in ``make ci``)

@@ -719,8 +719,14 @@ Lane pipeline
 
 Every SRAM output goes straight into a flop placed at its pins. Clock gates
 (``plh_clock_gate``, cell ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``) sit on each carrier's context, on the decoder and estimator, on
-the census engines and on the configuration registers.
+``scan_en``) sit on every group of four or more registers that holds its
+value on most cycles and shares an enable: each carrier's context and lock
+entry, the capture slots, completion order, service counter and port A
+registers, the frame lock's result stages, the header event, the decoder
+and estimator, the census engines, the report builder's queue and response
+slot, the host request word and the configuration and status registers.
+Registers that load on most cycles, the beat pipeline and the stations
+among them, stay on the free-running clock (Clock gates below).
 
 Floorplan
 ---------
@@ -1042,10 +1048,13 @@ lane's south edge, and east along the south band to the report builder's
 strip and the census column. Each lane has its own tree from its pin, and
 the top balances the lane pins, its own flops and the SRAM clock pins
 against the insertion delay that the lane's timing view gives. The lane's
-tree takes about 1.9 ns and the top's about 1.4 ns from the corner to the
-lane pins, about 3.5 ns in all against the limit of 5.1 ns, with a skew of
-at most 0.8 ns across both levels at every corner, measured flat. Every SRAM
-clock pin is clocked no later than the flop that captures its output.
+tree takes about 1.8 ns from its pin, most of it behind the decoder's clock
+gate, which clocks 2,384 registers, and the top's about 1.8 ns from the
+corner to the lane pins, about 3.6 ns in all against the limit of 5.1 ns,
+with a skew of at most 0.8 ns across both levels at every corner, measured
+flat. Every SRAM clock pin is clocked no later than the flop that captures
+its output. Each clock gate stands at the centre of the registers that it
+clocks, and the trees' leaves aim at a slew of 120 ps at the slow corner.
 
 Clock gates
 ~~~~~~~~~~~
