@@ -196,6 +196,45 @@ the read data of such a cycle, and sign-off's bench may not reach inside
 the design, so ``make check-census-pins`` checks that pin rule at every
 census macro apart and fails on this mutant (table below).
 
+With the clock gates of release 1.5 the draw reaches new code, and the top
+keeps three more survivors (28 of 30 and 18 of 20 caught, against bars of
+26 and 14). Lines of the run of 43e06c0, which release 1.5 repeats::
+
+    note: survivor 21 (all): rtl/plh_capture.v:294: u_lane1.u_capture.rst_n inverted in 'if (!rst_n) begin', in the logic of u_lane1.u_capture.g_slot[6].slot_expected
+    note: survivor 100 (control): rtl/plh_capture.v:314: u_lane3.u_capture.starting[7] stuck at 1 as the condition of 'slot_status <= SERVING;', in the logic of u_lane3.u_capture.g_slot[7].slot_status
+    note: survivor 108 (control): rtl/plh_census_bank.v:90: u_census0.reset_n inverted in '~reset_n', in the logic of u_census2.update_enable
+
+The top's workload never fills capture slots 6 and 7 of a lane, and the
+top's testbench is locked. Each survivor was written into a copy of the
+RTL as a source change and run on the bench that covers its unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Source change
+     - Run
+     - Result
+   * - 21
+     - slot 6's expected flag cleared whenever its gate opens with the
+       reset high, and loaded from the request in reset
+     - lane testbench, every run (sign-off's ``bench`` on the copy)
+     - ``slots_full`` fails: ``event for beat line 402f ... expected 0
+       counted 0, want ... expected 1 counted 1``
+   * - 100
+     - slot 7 taken into service whenever its gate opens
+     - lane testbench, every run
+     - two runs fail, one with ``slots_full`` and one with
+       ``low_snr_phase``: ``no event at edge 2445 for the capture completed
+       at beat line 66f``
+   * - 108
+     - the census update gate's enable ``reset_n | clear | update_valid``
+     - ``make check-census``
+     - ``cleared after reset: entry 19 read count 0xxxxxx``, stopped after
+       20 mismatches
+
+These copies are not part of the project's checks.
+
 Clock-gate enabled shares
 -------------------------
 
