@@ -27,7 +27,7 @@ logic cells, which have no module name after flat synthesis, count for the
 unit of the first registers that they reach. Reports and pictures are in
 ``runs/congestion/``: ``release_*`` for release 1.0's floorplan (commit
 a0152c2, which adds only the map's outputs to it), ``r11_*`` for release 1.1
-(commit 7256ca4), and ``r12_*`` to ``r14_*`` for releases 1.2 to 1.4, with
+(commit 7256ca4), and ``r12_*`` to ``r15_*`` for releases 1.2 to 1.5, with
 the case as suffix. A truncated gcell file made the script stop with an
 error, as a missing guide file does.
 
@@ -278,7 +278,17 @@ Release, case  Edges over  Tightest area           First-route overflow  Wire le
 1.4, a         0           83, (2,534.4, 820.8)    2,324 on 1,693        2,564,500    0 violations
 1.4, b         0           84, (2,462.4, 720.0)    2,559 on 1,737        2,562,268    0 violations
 1.4, c         0           85, (2,462.4, 648.0)    5,491 on 3,770        2,580,124    not routed
+1.5, b         0           87, (2,779.2, 1,252.8)  2,103 on 1,355        2,307,241    release build
+1.5, c         0           81, (2,779.2, 1,252.8)  4,583 on 2,927        2,320,374    not routed
 =============  ==========  ======================  ====================  ===========  ==============
+
+Release 1.5 narrows the lane by 47.52 um and widens the report builder's
+strip by as much, so release 1.0's lane views no longer fit and cases a and
+c run on the release's own lane: case c of release 1.5 is case b with a
+tenth of every signal layer held back. Its maps are ``r15_b`` and
+``r15_c``. The tightest area of both lies at the east edge of the census
+read corridor, beside the column, and no longer among the report builder's
+queue. The placement seeds were not swept for release 1.5.
 
 The single edges of case c lay upright in the report builder's strip, at
 (2,491.2, 1,015.2) in release 1.2 and (2,505.6, 1,036.8) in release 1.3.
