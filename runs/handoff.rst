@@ -11,10 +11,11 @@ report and the top's Liberty are held to the project's own checks, and a
 ``MANIFEST`` lists each file with its size and sha256, the commit, and
 whether the tree was clean.
 
-In release 1.4 (commit ce404ae) ``make handoff THREADS=8`` exited 0 after
-83 s on the release build and started no layout stage. All 23 views read
-back with no warning or error, the folder holds 294 MB, and the
-``MANIFEST`` names ce404ae and a clean tree (``release_1.4.rst``).
+In release 1.5 (commit 1b60ece) ``make handoff THREADS=8`` exited 0 after
+80 s on the release build and started no layout stage. All 23 views read
+back with no warning or error, the folder holds 281 MB, and the
+``MANIFEST`` names 1b60ece and a clean tree (``release_1.5.rst``). Release
+1.4 (commit ce404ae) took 83 s and 294 MB.
 
 Views
 -----
@@ -338,7 +339,18 @@ Runs
      - failed at ``chN_ready`` (0.0122 ns)
    * - Release 1.4, ce404ae
      - 83 s
-     - pass, as above
+     - pass, every group within 0.005 ns at slow and 0.003 ns at fast,
+       largest bit 0.0099 ns (``scan_out[0]``). Clock 3.120 and 1.325 ns,
+       skew 0.380 and 0.200 ns
+   * - 43e06c0, the clock-gated release candidate, ``THREADS=4`` on its
+       own build
+     - 90 s
+     - pass, the same figures as release 1.5
+   * - Release 1.5, 1b60ece
+     - 80 s
+     - pass, every group within 0.008 ns (``host_out_data``) at slow and
+       0.003 ns at fast, largest bit 0.0102 ns (``scan_out[10]``). Clock
+       3.838 and 1.513 ns, skew 0.341 and 0.147 ns, equal to the check
 
 The copies of the release 1.1 build ran with the eco stamps given to make
 by ``-o``, since the specification's text had changed since 1782984 and

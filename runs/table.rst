@@ -373,3 +373,59 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 530,164, top 289,544 (cells)
+   * - ``make signoff`` of a8fb0fb (clock gates in the RTL, release 1.4's
+       flow and outline)
+     - both levels pass every check but ``record``; ``make checks`` fails
+       ``check-floorplan``: the placed lane at 52.83% against 54% within 1
+       (``power.rst``)
+     - lane +0.056, top +0.783
+     - 0
+     - lane +0.055, top +0.114
+     - 0
+     - 0
+     - lane 519,875, top 282,607 (cells)
+   * - seven layouts of the gated RTL with the clock tree's slew aim, buffer
+       distance and gate placement changed, judged by sign-off's ``power``
+       check (``power.rst``, Trials)
+     - final, each level
+     - lane +0.050 to +0.069 (flow)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - not judged
+   * - ``make signoff`` of 43e06c0 (the clock tree's leaves at 120 ps,
+       buffers 300 um apart, gates at their registers, the lane narrowed to
+       2,154.24 um)
+     - both levels pass every check but ``record`` (and ``levels``, which
+       follows the lane's), every project check passes; block power
+       53.67 mW
+     - lane +0.045, top +0.956
+     - 0
+     - lane +0.074, top +0.119
+     - 0
+     - 0
+     - lane 516,728, top 280,314 (cells)
+   * - ``make signoff SIGNOFF_ARGS=--record`` of 945349e (the specification's
+       clock-gate bounds and clock text, the review rows)
+     - both levels ``SIGNOFF PASS``, every project check passes; the same
+       figures as 43e06c0
+     - lane +0.045, top +0.956
+     - 0
+     - lane +0.074, top +0.119
+     - 0
+     - 0
+     - lane 516,728, top 280,314 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of 1b60ece
+       (release 1.5: clock gates, the clock tree's slew aim and buffer
+       distance, gates at their registers, the narrower lane, the
+       clock-gate enable check), record committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes, 23 views read back and every comparison within
+       0.01 ns; block power 53.67 mW
+     - lane +0.045, top +0.956
+     - 0
+     - lane +0.074, top +0.119
+     - 0
+     - 0
+     - lane 516,728, top 280,314 (cells)
