@@ -12,7 +12,7 @@ each with a limit computed from the path by the rule stated in the tables.
 
 The tables of the latest release are ``worst_paths_release.rst``,
 generated in ``make signoff`` on a clean checkout of its commit and copied
-unchanged: release 1.4, commit ce404ae (``release_1.4.rst``). Earlier
+unchanged: release 1.5, commit 1b60ece (``release_1.5.rst``). Earlier
 releases' tables are in the file's history, each in the commit that
 recorded its release (release 1.0's in de59d9c, from commit 03ba9ff). The
 check was first run on a copy of the clean
