@@ -64,6 +64,9 @@ Figures
    * - Lane setup, hold (sign-off)
      - +0.039, +0.067 ns
      - +0.045, +0.074 ns
+   * - Lane setup in ``shift`` (sign-off, slow corner)
+     - +23.48 ns
+     - +23.49 ns
    * - Top setup, hold (sign-off, lanes by their views)
      - +0.859, +0.125 ns
      - +0.956, +0.119 ns
