@@ -919,6 +919,9 @@ TopMetal1 0), from the congestion map (``make top-congestion``):
    * - Release 1.4, lane repaired to its layout margins
      - 2,559
      - 0
+   * - Release 1.5, its own lane (2,154.24 um wide)
+     - 2,103
+     - 0
 
 Lane port budgets
 -----------------
