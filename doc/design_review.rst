@@ -450,12 +450,12 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - After gating, the lane's clock tree still drew a quarter of the
        lane's power. Its leaves aimed at the libraries' slew of 84 ps and
        took size-8 and size-16 buffers for eight clock pins, and its trunk
-       took a repeater every 160 um, 18 to 22 cells from the pin to a
+       took a repeater every 160 um, 21 to 25 cells from the pin to a
        register.
      - low
      - The tree's leaves aim at 120 ps at the slow corner, within
        sign-off's 150 ps at typical, and its buffers stand up to 300 um
-       apart (12 to 14 cells deep in the lane).
+       apart (11 to 13 cells deep in release 1.5's lane).
      - sign-off's ``clocks`` check (slew at every clock pin); ``make
        check-insertion``; the clock network rows of ``runs/power.rst``
    * - 44
