@@ -87,7 +87,7 @@ endef
 TOP_ROUTE_RESERVE ?=
 ROUTE_RESERVE_plh_top = $(TOP_ROUTE_RESERVE)
 define stage_rules
-$$($(1)_DIR)/$(3)_$(2).stamp: $$(call script,$(1),$(2)) flow/common.tcl flow/$(1)/settings.tcl $$($(1)_SDC) \
+$$($(1)_DIR)/$(3)_$(2).stamp: $$(call script,$(1),$(2)) flow/common.tcl flow/spares.tcl flow/$(1)/settings.tcl $$($(1)_SDC) \
         doc/interface.rst $(5) $(4) $$($(1)_LEFS) $$($(1)_LIBERTY) $$($(1)_LIBERTY_FAST) FORCE
 	$$(call stamp,$$(PNR_VERSION) $$(value place_and_route)$$(if $$(ROUTE_RESERVE_$(1)), reserve $$(ROUTE_RESERVE_$(1))))
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 set scan_twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -33,6 +34,7 @@ proc keep_planned_cells {} {
             set_dont_touch $cells
         }
     }
+    keep_spares
 }
 
 # slow and fast corners, for the stages from the clock tree on

@@ -8,6 +8,7 @@ if {[info exists padded_cells]} {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+insert_spares
 
 report_stage global_place
 write_stage

@@ -4,8 +4,9 @@ read_stage
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_twins]
+# spare registers stay off the chains (specification, Spare cells)
 set flops [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] in $scan_masters ? $inst : [continue]}
+    expr {[[$inst getMaster] getName] in $scan_masters && ![is_spare $inst] ? $inst : [continue]}
 }]
 
 proc centre {inst} {

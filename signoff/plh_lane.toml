@@ -99,7 +99,9 @@ sources.VDD = [
     ["TopMetal1", 1946.7, 430.58], ["TopMetal1", 2022.3, 70.22], ["TopMetal1", 2022.3, 160.31],
     ["TopMetal1", 2022.3, 250.4], ["TopMetal1", 2022.3, 340.49], ["TopMetal1", 2022.3, 430.58],
     ["TopMetal1", 2097.9, 70.22], ["TopMetal1", 2097.9, 160.31], ["TopMetal1", 2097.9, 250.4],
-    ["TopMetal1", 2097.9, 340.49], ["TopMetal1", 2097.9, 430.58]
+    ["TopMetal1", 2097.9, 340.49], ["TopMetal1", 2097.9, 430.58], ["TopMetal1", 2173.5, 70.22],
+    ["TopMetal1", 2173.5, 160.31], ["TopMetal1", 2173.5, 250.4], ["TopMetal1", 2173.5, 340.49],
+    ["TopMetal1", 2173.5, 430.58]
 ]
 sources.VSS = [
     ["TopMetal1", 18.9, 79.72], ["TopMetal1", 18.9, 169.81], ["TopMetal1", 18.9, 259.9],

@@ -2,8 +2,9 @@
 set site CoreSite
 set core_margin 3.78
 # The width is the rectangle at 54% over the height (spec, Lane outline),
-# rounded to the site. The clock-gated lane places 593,600 um2.
-set die_width 2154.24
+# rounded to the site. The clock-gated lane with its spare cells places
+# 602,400 um2.
+set die_width 2186.40
 set die_height 510.3
 set utilization_target 54.0
 set utilization_tolerance 2.0
@@ -67,3 +68,14 @@ set antenna_gate_blocks {}
 
 # views
 set open_layers {TopMetal1}
+
+# spare cells (specification, Spare cells): one group for each node of a
+# staggered grid, 190 um along the rows and four rows of nodes over the
+# height (every node has logic round it), then more groups until no
+# function cell or input pin is further than spare_distance from one: 51
+# groups, 1.9% of the lane's cell area
+set spare_pitch {190.0 127.5}
+set spare_min_logic 0.0
+set spare_distance 110.0
+set spare_search 60.0
+set spare_clock clk

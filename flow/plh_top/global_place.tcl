@@ -134,6 +134,7 @@ puts "census read corridor: [expr {[llength $tree] - $with_pairs}] cells in [joi
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
 
 split_pair_nets
+insert_spares
 keep_planned_cells
 
 report_stage global_place

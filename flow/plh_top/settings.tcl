@@ -3,7 +3,7 @@ set site CoreSite
 set site_width 0.48
 set core_margin 3.78
 set row_height 3.78
-set lane_width 2154.24
+set lane_width 2186.40
 set lane_height 510.3
 set west_strip 90.24
 # The global router's gcells are 7.2 um square from the die's corner. Where
@@ -139,3 +139,16 @@ set eco_limit_margin 15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set antenna_gate_blocks [list $lane_master]
+
+# spare cells (specification, Spare cells): the top's logic is sparse and
+# lies in the west strip, the south band, the report builder's strip and the
+# census channels, with repair buffers in the channels between lanes. One
+# group for each node of a grid of 700 x 600 um that has at least 2,000 um2
+# of logic within 300 um, then more groups until no function cell is
+# further than spare_distance from one: 24 groups, 1.7% of the top's cell
+# area.
+set spare_pitch {700.0 600.0}
+set spare_min_logic 2000.0
+set spare_distance 500.0
+set spare_search 300.0
+set spare_clock clk
