@@ -5,6 +5,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:#]")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
+SPARE = re.compile(r"u_spare_\d+_")
 
 
 class Netlist:
@@ -199,10 +200,13 @@ def main():
         chains = trace(netlist, blocks)
         level = args.top_module
 
+    # spare registers stay off the chains (specification, Spare cells)
     flops = netlist.scan_flops()
+    spares = {flop for flop in flops if SPARE.match(flop)}
+    flops -= spares
     stitched = {member for chain in chains for member in chain["members"]}
     loose = sorted(flops - stitched)
-    lines = [f"{level}: {len(chains)} chains, {len(flops)} scan flops in this netlist"]
+    lines = [f"{level}: {len(chains)} chains, {len(flops)} scan flops in this netlist, {len(spares)} spare registers"]
     for chain in chains:
         polarity = ", inverted" if chain["inverted"] else ""
         result = f"FAIL, {chain['error']}" if chain["error"] else f"to {chain['end']}"
@@ -210,12 +214,15 @@ def main():
         lines += [f"    through {member}" for member in chain["members"] if member not in flops]
     if loose:
         lines.append(f"  FAIL, {len(loose)} scan flops on no chain, for example {loose[0]}")
+    chained = sorted(spares & stitched)
+    if chained:
+        lines.append(f"  FAIL, {len(chained)} spare registers on a chain, for example {chained[0]}")
     if not chains:
         lines.append("  FAIL, no scan_in pins")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if loose or not chains or any(chain["error"] for chain in chains):
+    if loose or chained or not chains or any(chain["error"] for chain in chains):
         return 1
 
     with open(args.include, "w") as include:

@@ -119,7 +119,8 @@ foreach net [$block getNets] {
 }
 
 # scan: every chain runs from its input port to its output port, and every
-# scan flop is on exactly one chain; buffers of the repair are passed through
+# scan flop but the spare registers is on exactly one chain; buffers of the
+# repair are passed through
 proc reach {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -144,7 +145,8 @@ proc reach {net {inverted 0}} {
 }
 
 set scan_masters [dict values $scan_twins]
-set flops [lmap inst $cells {expr {[[$inst getMaster] getName] in $scan_masters ? [$inst getName] : [continue]}}]
+set flops [lmap inst $cells {expr {[[$inst getMaster] getName] in $scan_masters && ![is_spare $inst] ? [$inst getName] : [continue]}}]
+set spare_flops [lmap inst $cells {expr {[[$inst getMaster] getName] in $scan_masters && [is_spare $inst] ? [$inst getName] : [continue]}}]
 set seen {}
 for {set c 0} {$c < $scan_chains} {incr c} {
     set bit [expr {$scan_first_bit + $c}]
@@ -189,7 +191,11 @@ set off [lmap flop $flops {expr {[dict exists $seen $flop] ? [continue] : $flop}
 if {[llength $off]} {
     fault "[llength $off] scan flops are on no chain, such as [lindex $off 0]"
 }
-puts "scan flops: [llength $flops], on chains: [dict size $seen]"
+set chained [lmap flop $spare_flops {expr {[dict exists $seen $flop] ? $flop : [continue]}}]
+if {[llength $chained]} {
+    fault "[llength $chained] spare registers are on a chain, such as [lindex $chained 0]"
+}
+puts "scan flops: [llength $flops], on chains: [dict size $seen], spare registers off the chains: [llength $spare_flops]"
 
 # macro places and orientations
 source $::env(FLOW_DIR)/$::env(DESIGN)/check_macros.tcl
