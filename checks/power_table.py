@@ -17,6 +17,7 @@ MEMORY_CELL = re.compile(r"RM_IHPSG13_\w+$")
 CLOCK_PIN = re.compile(r"(CLK|\w+_CLK|clk)$")
 BIST_PIN = re.compile(r"\w*BIST\w*$")
 REGISTER_SUFFIX = re.compile(r"\$_\w+_$")
+SPARE = re.compile(r"u_spare_\d+_")
 REGISTER_GROUP_MINIMUM = 40
 REGISTER_DRAW_W = 2e-6
 TOTAL_TOLERANCE_MW = 1e-3
@@ -153,7 +154,19 @@ def unit_of(instance):
     return instance.split(".", 1)[0] if "." in instance else None
 
 
+# spare cells are a unit of their own, whatever their level
+def unit_name(instance, classes):
+    if SPARE.match(instance):
+        return "(spare cells)"
+    unit = unit_of(instance)
+    if unit is None:
+        unit = "(clock tree)" if classes[instance] == "clock network" else "(own cells)"
+    return unit
+
+
 def group_of(register):
+    if SPARE.match(register):
+        return "u_spare_*_reg"
     name = REGISTER_SUFFIX.sub("", register)
     return re.sub(r"(\[\d+\])+$", "", name)
 
@@ -303,10 +316,7 @@ def write_level(found, out):
     # by unit and class
     units = collections.defaultdict(lambda: collections.defaultdict(float))
     for instance, row in power.items():
-        unit = unit_of(instance)
-        if unit is None:
-            unit = "(clock tree)" if classes[instance] == "clock network" else "(own cells)"
-        units[unit][classes[instance]] += row[4]
+        units[unit_name(instance, classes)][classes[instance]] += row[4]
     totals = collections.defaultdict(float)
     rows = []
     for unit in sorted(units, key=lambda name: (name.startswith("("), name)):
@@ -338,7 +348,7 @@ def write_level(found, out):
     registers = [instance for instance, name in classes.items() if name.startswith("registers")]
     by_unit = collections.defaultdict(lambda: [0, 0, 0, 0.0, 0, 0.0])
     for instance in registers:
-        entry = by_unit[unit_of(instance) or "(own cells)"]
+        entry = by_unit[unit_name(instance, classes)]
         entry[0] += 1
         entry[1 if classes[instance] == "registers every cycle" else 2] += 1
         entry[3] += power[instance][4]
@@ -418,7 +428,8 @@ def main():
                      "clock's rate, and gated where it toggles less. Logic holds every other cell with a logic function, the "
                      "hold buffers included, and other holds tie and fill cells. Synthesis flattens each level and "
                      "names its logic and the clock tree with no unit, so these stand in the rows of the level's "
-                     "own cells.")
+                     "own cells. The spare cells (u_spare_*) stand in a row of their own, by the same classes, and "
+                     "their registers count as one group.")
     for level in found:
         write_level(level, out)
     args.out.parent.mkdir(parents=True, exist_ok=True)
