@@ -740,8 +740,9 @@ Lane outline
 ~~~~~~~~~~~~
 
 Synthesis of ``plh_lane`` gives 20,805 cells, 5,181 of them registers, and
-501,498 um2 with the capture buffer. Scan twins and placement repair are
-counted from the placed lane, since both grow the area after synthesis.
+501,498 um2 with the capture buffer. Scan twins, placement repair and the
+spare cells are counted from the placed lane, since they grow the area
+after synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -751,21 +752,23 @@ counted from the placed lane, since both grow the area after synthesis.
    * - Standard cells after synthesis
      - 405,231
    * - Standard cells after scan swap and placement repair (measured)
-     - 497,309
+     - 497,452
+   * - Spare cells, 51 groups (Spare cells below)
+     - 10,088
    * - Capture buffer (702.83 x 136.97 um)
      - 96,267
    * - Total
-     - 593,576
+     - 603,807
    * - Lane rectangle at 54%
-     - 1,099,215
+     - 1,118,161
 
 The height follows from the top outline below. With 135 rows (510.30 um)
-the width is the rectangle over the height, rounded up to the site, 4,488
-sites or 2,154.24 um. The lane is 2,154.24 x 510.30 um (1,099,309 um2), and
-the placed lane measures 53.9%. The clock tree and hold repair raise this to
-55.6% before routing. The placed area was measured with the clock-gated
-RTL on the 2,201.76 um lane of releases 1.0 to 1.4, where it stood at 52.8%,
-because the gates replace the multiplexers that held those registers. Rows stop one row short of the north and south edges,
+the width is 4,555 sites or 2,186.40 um, set from a trial placement of the
+lane with its spare cells, and the lane is 2,186.40 x 510.30 um
+(1,115,720 um2). The placed lane measures 54.1%, and the clock tree and
+hold repair raise this to 55.6% before routing. The clock-gated lane of
+release 1.5 placed 593,600 um2 and was 2,154.24 um wide; the spare cells
+widen it by 32.16 um. Rows stop one row short of the north and south edges,
 because the vias of the edge rails would otherwise reach past the lane. The
 capture buffer sits at the north edge of the rows, in the middle, with a
 10 um keep-out.
@@ -792,16 +795,16 @@ the channel east of the lanes and the column leave.
      - 0 to 90.24
      - whole height
    * - Lane K (K = 0 to 3), R0
-     - 90.24 to 2,244.48
+     - 90.24 to 2,276.64
      - 234.36 + 540.54 K, 510.30 high
    * - Plain channel above lanes 0 to 2
-     - 90.24 to 2,244.48
+     - 90.24 to 2,276.64
      - 30.24 high (8 rows)
    * - Channel east of the lanes
-     - 2,244.48 to 2,314.56
+     - 2,276.64 to 2,346.72
      - whole height, no rows
    * - Report builder's strip
-     - 2,314.56 to 2,793.12 (478.56 wide)
+     - 2,346.72 to 2,793.12 (446.40 wide)
      - whole height
    * - Census read corridor, in the strip
      - 2,728.12 to 2,788.12
@@ -810,7 +813,7 @@ the channel east of the lanes and the column leave.
      - 2,793.12 to 3,577.60
      - banks 784.48 x 191.34
    * - Margin above lane 3
-     - 90.24 to 2,244.48
+     - 90.24 to 2,276.64
      - 18.90 high
 
 The die is 234.36 + 4 x 510.30 + 3 x 30.24 + 18.90 = 2,385.18 um high and
@@ -1234,6 +1237,136 @@ behind an enable, and far below the 100% of an enable stuck at one.
      - dropped beat counter (16)
      - 35
      - beats whose tag is past the carriers, on 28% of the workload's cycles
+
+
+Spare cells
+-----------
+
+Both levels carry a pool of spare cells, so that a later change of function
+can be made in the metal layers alone. The pool is made of groups, and a
+group holds enough kinds to build inverting and non-inverting logic, a 2:1
+select, a wide AND or OR from several gates, a register and a strong driver
+for a long net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Inputs held by
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``tiehi``
+     - inverting AND, and with a second gate any function of two inputs
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``tielo``
+     - inverting OR
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``tielo``
+     - polarity, and a short delay for a hold fix
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``tielo``
+     - AND-OR, with a NAND2 or NOR2 a wider AND or OR
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``tielo``
+     - OR-AND
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``tielo``
+     - 2:1 select, such as a new enable on a register's data
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``tielo``
+     - parity and comparison
+   * - ``sg13g2_buf_4``
+     - 1
+     - ``tielo``
+     - driver for a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``tielo``
+     - register, the scan flop of the function
+   * - ``sg13g2_tielo``
+     - 3
+     - none
+     - holds the inputs above at 0, at most 8 loads each (the cells' fanout
+       limit)
+   * - ``sg13g2_tiehi``
+     - 1
+     - none
+     - holds the NAND2 inputs at 1
+
+A group is 16 cells, 197.8 um2, in two abutting rows 27.36 um long. Every
+input is on one of the group's tie cells, and no output is connected, so a
+change uses a cell by moving its input wires from the tie net to its new
+drivers and wiring its output. The tie cells stay where they are, and one
+that no longer drives anything is left in place, because a metal-only change
+keeps every cell of the base layers. The NAND2 inputs sit at 1 and the other
+inputs at 0, so that the pool offers both constants beside every group.
+
+The spare register is clocked by the free-running ``clk`` and is a sink of
+the clock tree like any register, so that using it changes no clock net,
+and its clock arrives within the same skew as the registers around it. This
+costs its clock pin's power on every cycle, which the power table of the
+release shows. Its reset input is held low, so that its output is 0 from
+power-up whatever the clock does. The spare registers are on no scan chain,
+because a chain through them would tie their scan pins to ``scan_en`` and
+to the chain, and would give every change that uses one a chain to mend. A
+change that uses a spare register can take it into a chain in the same
+metal layers, from the scan enable and a neighbouring flop.
+
+The groups are inserted after global placement, where the placed logic
+shows where they belong, and are fixed there. Synthesis and the RTL do not
+see them. Placement, the repairs, the clock tree, hold repair and the
+post-route repair neither move, size, buffer nor remove a spare cell or a
+tie net, and the pool check compares every spare cell of the final layout
+with its place after insertion. Each cell is named
+``u_spare_<group>_<kind>``, and its tie nets ``u_spare_<group>_hi`` and
+``u_spare_<group>_lo0`` to ``lo2``. The layout's netlist therefore holds
+cells that the RTL lacks. Sign-off's ``equiv`` and ``rtl`` checks find
+nothing to compare in them, because no output or register of the function
+depends on them, and the gate-level simulations run them as constants.
+
+A group stands at the centre of the logic round each node of a staggered
+grid that has logic near it, and more groups are added wherever a function
+cell or an input pin is still further than the level's distance from one.
+In the lane, whose logic fills the rectangle, the grid is 190 um along the
+rows with four rows of nodes over the height. In the top, the logic lies in
+the west strip, the south band, the report builder's strip and the census
+channels, with buffers of the repairs in the channels between lanes, so the
+grid is 700 x 600 um and a node needs 2,000 um2 of logic within 300 um.
+Distances are straight lines between cell centres. The clock tree's own
+buffers are not counted as function cells, since a change of function does
+not touch them, but their largest distance is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Share of cell area (%)
+     - To a group (um)
+     - To a spare register (um)
+   * - ``plh_lane``
+     - 51
+     - 1 to 2
+     - 120
+     - 130
+   * - ``plh_top``
+     - 24
+     - 1 to 2
+     - 500
+     - 510
+
+The share is the spare cells' area over the area of every other standard
+cell of the level, fill aside. The last two columns bound the distance
+from every function cell to the centre of the nearest group and of the
+nearest spare register.
 
 Power
 -----
