@@ -342,6 +342,32 @@ check-hold-buffers:
 	python3 checks/hold_buffers.py $(plh_lane_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane)
 	python3 checks/hold_buffers.py $(plh_top_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_top)
 
+# the spare-cell pool against the specification and against its place at
+# insertion, then on two damaged copies of the lane, which must fail it
+spares_check = python3 checks/spares.py $(1) --def $(2) --start $($(1)_DIR)/6_global_place.def \
+    --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --spec doc/spec.rst --report $(3)
+
+check-spares:
+	@mkdir -p $(CHECKS_OUT)
+	$(foreach level,$(LEVELS),$(call spares_check,$(level),$($(level)_DIR)/final.def,$(CHECKS_OUT)/spares_$(level).rpt)$(newline))
+
+SPARES_PROBE := $(CHECKS_OUT)/spares_probe
+
+# a crash also exits 1, so each run must name its damage as well
+define spares_probe_case
+@rm -f $(SPARES_PROBE)/$(1).rpt
+@$(call spares_check,plh_lane,$(SPARES_PROBE)/$(1).def,$(SPARES_PROBE)/$(1).rpt) > $(SPARES_PROBE)/$(1).log 2>&1; \
+    status=$$?; test $$status -eq 1 || { cat $(SPARES_PROBE)/$(1).log; echo "the check exited $$status on $(1).def, not 1"; exit 1; }
+@grep -E '$(2)' $(SPARES_PROBE)/$(1).rpt || \
+    { cat $(SPARES_PROBE)/$(1).log; echo "the check failed $(1).def, but not with the fault expected"; exit 1; }
+endef
+
+check-spares-probe:
+	@mkdir -p $(SPARES_PROBE)
+	python3 checks/spares_probe.py $(plh_lane_DIR)/final.def $(SPARES_PROBE) --group 0
+	$(call spares_probe_case,group_removed,^FAIL ([0-9]+ groups where|.* from the nearest (group|spare register)))
+	$(call spares_probe_case,floating_input,^FAIL input u_spare_0_[^ ]+ [^ ]+ is floating)
+
 check-floorplan:
 	python3 checks/floorplan.py --lane $(plh_lane_DIR)/8_repair.def --top $(plh_top_DIR)/final.def \
 	    --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane) $(MACRO_LEFS_plh_top) --utilization 54.0 --tolerance 1.0 --channel 35.0
@@ -521,9 +547,9 @@ check-antenna-strict:
 	    --work $(CHECKS_OUT)/antenna_plh_top --threads $(THREADS)
 
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
-    check-census check-census-pins check-gate-duty check-antenna-strict
+    check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
-    check-reset check-census check-census-pins check-gate-duty check-antenna-strict
+    check-reset check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
 
 # tables of doc/integration.rst from a signed-off build, which TABLES_FROM
 # names as the document cites it; make checks times only the slow and fast
