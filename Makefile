@@ -570,7 +570,7 @@ integration-tables:
 	    --insertion $(foreach corner,slow typical fast,$(CHECKS_OUT)/insertion_$(corner).rpt) \
 	    --ports $(foreach corner,slow typical fast,$(CHECKS_OUT)/ports_$(corner).rpt) \
 	    --flat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_OUT)/flat_$(mode)_$(corner).rpt)) \
-	    --chains $(CHECKS_OUT)/scan_plh_top/chains.rpt
+	    --chains $(CHECKS_OUT)/scan_plh_top/chains.rpt --spares $(foreach level,$(LEVELS),$(CHECKS_OUT)/spares_$(level).rpt)
 .PHONY: integration-tables
 
 # hand-off to chip integration: the views of both levels, written from the

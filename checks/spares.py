@@ -289,6 +289,8 @@ def check(args, spec, report):
     else:
         report.append("no clock-tree cells")
     report.append(f"{len(function)} function cells, {len(clock_tree)} clock-tree cells, {len(registers)} spare registers")
+    for group, (x, y) in sorted(zip(groups, group_centres), key=lambda entry: int(entry[0])):
+        report.append(f"group u_spare_{group}: centre {x:.1f} {y:.1f}")
     if not to_group <= spec["group_distance"]:
         faults.append(f"{group_cell} is {to_group:.1f} um from the nearest group, over {spec['group_distance']:g} um")
     if not to_register <= spec["register_distance"]:
