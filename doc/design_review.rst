@@ -486,3 +486,87 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        tied high must fail the check.
      - ``make check-gate-duty`` (in ``make checks`` and, for the top's run,
        in ``make ci``)
+   * - 47
+     - Neither level has a spare cell, so a change of function after the
+       base layers are made needs every mask again.
+     - high
+     - Both levels carry a pool of groups of 16 cells: two each of NAND2,
+       NOR2 and inverters, one each of AOI21, OAI21, MUX2, XOR2, a size-4
+       buffer and the function's scan flop, and four tie cells
+       (specification, Spare cells).
+     - ``make check-spares`` (the kinds and count of every group)
+   * - 48
+     - A pool too small leaves a change without the cells it needs near
+       its logic, and one too large takes placement room and power.
+     - medium
+     - About 1 to 2% of each level's cell area: 51 groups in the lane
+       (1.95%) and 24 in the top (1.71%).
+     - ``make check-spares`` (share within 1 to 2%), ``make
+       check-floorplan``
+   * - 49
+     - A group far from the logic to be changed needs long new wires in the
+       metal layers, which can miss timing, and a group in empty area
+       serves no change.
+     - medium
+     - Groups stand at the logic round the nodes of a staggered grid and
+       wherever a function cell or input pin is still too far from one:
+       every function cell within 120 um of a group in the lane and 500 um
+       in the top, whose logic is sparser. The top's clock tree buffers in
+       the channels between lanes stand up to about 540 um from a group.
+     - ``make check-spares`` (largest distance to a group and to a spare
+       register)
+   * - 50
+     - A floating input can draw crossbar current and oscillate, an output
+       on a net loads the function, and a tie cell over 8 loads breaks the
+       cells' fanout limit.
+     - medium
+     - Every input is on one of its group's tie cells, each with at most 8
+       loads, and no output is connected.
+     - ``make check-spares`` (ties, loads and outputs), sign-off's
+       ``electrical`` (fanout)
+   * - 51
+     - A spare register with its clock tied needs a clock net wired to it
+       by the change that uses it, which changes the tree's balance in the
+       metal layers alone.
+     - medium
+     - The spare registers are sinks of ``clk``'s tree, with their reset
+       held low so that their output is 0 from power-up. Their clock pins
+       are counted in the insertion and skew of every release and their
+       power in its power table.
+     - ``make check-spares`` (clock pin on the tree), ``make
+       check-insertion``, ``make power-table``
+   * - 52
+     - A spare register on a scan chain has its scan pins on function
+       nets, and a change that uses it has a chain to mend.
+     - low
+     - The spare registers are on no chain. A change that uses one can take
+       it into a chain in the same metal layers.
+     - ``make check-scan``, ``make lane-check`` and ``make top-check``
+       (every other scan flop on a chain, no spare register on one)
+   * - 53
+     - A repair step that sizes, moves, buffers or removes a spare cell, or
+       buffers a tie net, changes the pool after it was placed.
+     - medium
+     - The groups are inserted in the layout after global placement, fixed,
+       and kept from every repair. Synthesis and the RTL do not see them,
+       and sign-off's ``equiv`` and ``rtl`` checks and the gate-level
+       simulations pass with them in the netlist.
+     - ``make check-spares`` (every spare cell where it was inserted),
+       sign-off's ``equiv``, ``rtl`` and ``gatesim``
+   * - 54
+     - With its spare cells the lane placed at 54.8% of its 2,154.24 um
+       outline.
+     - medium
+     - The lane is widened to 2,186.40 um (4,555 sites) and places at
+       54.1%. The report builder's strip narrows by the same 32.16 um to
+       446.40 um. Heights, pitches, channels and the die are unchanged.
+     - ``make check-floorplan``, the top's routing room with a tenth of
+       every layer held back
+   * - 55
+     - The next release is a change in the metal layers on this release's
+       routed databases, which must therefore come back exactly from the
+       release's commit.
+     - medium
+     - Every stage runs at a pinned thread count, and two builds of the
+       release commit are compared.
+     - the release record (two builds' final DEFs compared)
