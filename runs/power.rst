@@ -42,7 +42,7 @@ start, drew 1.01 and 0.08 mW with 2,384 and 334 gated registers.
 After the gates were added (commit a8fb0fb, release 1.4's flow), the lane
 fell to 12.68 mW and the block to 58.31 mW, but the lane's clock tree still
 drew 3.11 mW, a quarter of the lane. The tree builder aimed the leaves at
-the libraries' slew of 84 ps at the registers (``LPN-0154``), so clusters of
+the libraries' slew of 84 ps at the registers, so clusters of
 at most eight clock pins took size-8 and size-16 buffers, and it put a
 repeater on the trunk every 160 um. The lane's tree was 21 to 25 cells deep
 from the pin to a register, and the gates stood where the placer had put
