@@ -925,6 +925,9 @@ TopMetal1 0), from the congestion map (``make top-congestion``):
    * - Release 1.5, its own lane (2,154.24 um wide)
      - 2,103
      - 0
+   * - Release 1.6, its own lane with spare cells (2,186.40 um wide)
+     - 1,572
+     - 0
 
 Lane port budgets
 -----------------

@@ -1,0 +1,131 @@
+Spare cells
+===========
+
+Release 1.6 adds a pool of spare cells to both levels, so that a change of
+function after the base layers are made can be wired in the metal layers
+alone. The function, the testbench and the workload are unchanged. The
+pool is specified in the specification, section Spare cells, and measured
+from each level's final layout by ``make check-spares``
+(``checks/spares.py``).
+
+Choices
+-------
+
+The groups are inserted in the layout, not in the RTL. After global
+placement the placed logic shows where a group belongs, and a group
+inserted there is fixed before the placement repair, so that every later
+step places and times the function around it. Written in the RTL, the
+cells would have needed keeping through synthesis, which drops logic that
+drives nothing, and their places would still have been set in the layout.
+
+A group follows the kinds that a metal-only change most often needs, with
+the function's own scan flop as its register. The register is on the
+clock tree, so that a change that uses it touches no clock net, and is
+held in reset, so that its output is 0 from power-up. Every input is on a
+tie cell of its own group, at most 8 loads to a tie cell, which is the
+cells' fanout limit. The spare registers are kept off the scan chains.
+
+Sign-off's ``frozen`` check with ``keep = ["base_layers"]`` compares the
+cells and their places, fill included, of a later layout with its start
+database. The pool is built for that comparison: a change moves wires only,
+and every cell it uses, the tie cells included, stays where it stands.
+
+Placement of the groups
+-----------------------
+
+``flow/spares.tcl`` takes the centres of a staggered grid over the core,
+keeps a node with enough logic round it, and moves it to the function cell
+nearest the centre of that logic. It then adds a group at the logic round
+whichever function cell or input pin is furthest from every group, until
+none is further than the level's distance. Input pins count, because the
+placement repair gives every input a buffer at its pin after the groups
+are placed. Each group goes to the nearest place on two free rows that
+overlaps no hard blockage, region or other group. The top's channels
+between lanes are soft blockages, which keep logic out of global placement
+only; the repairs place buffers there, and groups may stand there too.
+
+Trials, judged after global placement and, for the kept settings, on the
+routed levels (figures of the global placement log; share of the level's
+other cells after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid (um)
+     - Distance (um)
+     - Groups
+     - Result
+   * - lane
+     - 180 x 127.5
+     - 100
+     - 57
+     - 2.3% of the cell area, over the 2% aimed at
+   * - lane
+     - 190 x 127.5
+     - 110
+     - 47
+     - input buffers at the west edge ended 134 um from a group, since they
+       are placed after the groups
+   * - lane
+     - 190 x 127.5, input pins counted
+     - 110
+     - 51
+     - kept: 1.95%, every function cell within 109 um after routing
+   * - lane
+     - 200 x 127.5, input pins counted
+     - 110
+     - 57
+     - more groups added at the edges than saved on the grid
+   * - lane
+     - 210 x 127.5, input pins counted
+     - 110
+     - 58
+     - as above
+   * - top
+     - 500 x 500, soft blockages closed
+     - 400
+     - 25
+     - 21 cells over the lanes found no room within 120 um, and the
+       channels' buffers ended 1,150 um from a group
+   * - top
+     - 550 x 550
+     - 400
+     - 31
+     - 2.2% of the cell area
+   * - top
+     - 650 x 600
+     - 450
+     - 25
+     - 1.8%
+   * - top
+     - 700 x 600, input pins counted
+     - 500
+     - 24
+     - kept: 1.69%, every function cell within 484 um after routing
+
+Lane outline
+------------
+
+With 51 groups (10,086 um2) the lane placed at 54.8% of release 1.5's
+2,154.24 um outline. Two widths were built through routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane width (um)
+     - Placed lane
+     - Top, tightest area at global route
+     - Top, furthest function cell from a group
+   * - 2,186.40 (4,555 sites)
+     - 54.12%
+     - 82%
+     - 484 um
+   * - 2,191.20 (4,565 sites)
+     - 53.95%
+     - 101%
+     - 556 um, over the 500 um bound
+
+The 2,191.20 um lane leaves the report builder's strip 441.60 um wide, and
+the top's global route then filled one area of the strip past what the
+router can fill, with no edge over capacity. The lane is 2,186.40 um wide.
