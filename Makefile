@@ -783,3 +783,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 .PHONY: pictures
+
+# where the spare groups stand among each level's cells
+SPARE_PICTURE_MARK_plh_lane := 6
+SPARE_PICTURE_MARK_plh_top := 8
+
+define spare_picture_rules
+picture-spares-$(subst plh_,,$(1)): $$($(1)_DIR)/final.def
+	python3 checks/spares_picture.py $$< --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --out doc/pictures/spares_$(subst plh_,,$(1)).png \
+	    --resolution $(PICTURE_RESOLUTION_$(1)) --mark $(SPARE_PICTURE_MARK_$(1))
+pictures: picture-spares-$(subst plh_,,$(1))
+.PHONY: picture-spares-$(subst plh_,,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call spare_picture_rules,$(level))))
