@@ -99,7 +99,11 @@ switch $::env(KIND) {
                 if {$pin eq ""} {
                     set pin [get_ports -quiet $name]
                 }
+                # an output left open, such as a spare cell's, has no net
                 set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+                if {$net eq "NULL"} {
+                    set net ""
+                }
                 set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
                 if {[llength $loads] > 0 || ($net ne "" && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)} {
                     incr loaded
