@@ -1367,7 +1367,10 @@ not touch them, but their largest distance is reported.
      - 510
 
 The share is the spare cells' area over the area of every other standard
-cell of the level, fill aside. The last two columns bound the distance
+cell of the level, fill aside. About 1 to 2% is the usual size of a
+production block's pool: it leaves several groups within reach of any part
+of the logic for a change of a few gates and registers, and costs little
+placement room. The lane is widened to hold it (Lane outline). The last two columns bound the distance
 from every function cell to the centre of the nearest group and of the
 nearest spare register.
 

@@ -11,11 +11,11 @@ report and the top's Liberty are held to the project's own checks, and a
 ``MANIFEST`` lists each file with its size and sha256, the commit, and
 whether the tree was clean.
 
-In release 1.5 (commit 1b60ece) ``make handoff THREADS=8`` exited 0 after
-80 s on the release build and started no layout stage. All 23 views read
-back with no warning or error, the folder holds 281 MB, and the
-``MANIFEST`` names 1b60ece and a clean tree (``release_1.5.rst``). Release
-1.4 (commit ce404ae) took 83 s and 294 MB.
+In release 1.6 (commit faa293a) ``make handoff THREADS=8`` exited 0 after
+94 s on the release build and started no layout stage. All 23 views
+read back with no warning or error, the folder holds 283 MB, and the
+``MANIFEST`` names faa293a and a clean tree (``release_1.6.rst``). Release
+1.5 (commit 1b60ece) took 80 s and 281 MB.
 
 Views
 -----
@@ -210,6 +210,14 @@ Each fix stands in the present flow:
      - The clock-tree stage gives the clock pin one ``sg13g2_buf_16`` at the
        pin, which drives the root. From the same placement every group was
        within 0.005 ns and the largest bit 0.0099 ns
+   * - First release 1.6 build (bdf215a)
+     - SPEF read-back of both levels failed: 576 warnings at the top and
+       1,001 at the lane, every other view clean
+     - The read-back asked the timer for the net of every driver without
+       parasitics, and each spare cell's output, which is left open, gave
+       two warnings where it has no net
+     - An open output counts among the drivers without a load, 0 warnings
+       at both levels on the same build
 
 Timing the top's Liberty with the lanes flat, on a copy of the release 1.1
 build (ns, Liberty minus flat):
@@ -351,6 +359,17 @@ Runs
      - pass, every group within 0.008 ns (``host_out_data``) at slow and
        0.003 ns at fast, largest bit 0.0102 ns (``scan_out[10]``). Clock
        3.838 and 1.513 ns, skew 0.341 and 0.147 ns, equal to the check
+   * - First release 1.6 build, bdf215a
+     - 100 s
+     - failed at the SPEF read-back (open spare outputs); clock and Liberty
+       comparisons passed
+   * - Release 1.6, faa293a
+     - 94 s
+     - pass, every group within 0.008 ns (``host_out_data``) at slow and
+       0.004 ns at fast, largest bit 0.0098 ns (``scan_out[5]``). Clock
+       3.863 and 1.537 ns, skew 0.313 and 0.172 ns, equal to the check.
+       SPEF read-back: 644 drivers without a load in the lane (612 spare
+       outputs and the 32 of release 1.5) and 288 in the top, 0 warnings
 
 The copies of the release 1.1 build ran with the eco stamps given to make
 by ``-o``, since the specification's text had changed since 1782984 and

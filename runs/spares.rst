@@ -129,3 +129,49 @@ With 51 groups (10,086 um2) the lane placed at 54.8% of release 1.5's
 The 2,191.20 um lane leaves the report builder's strip 441.60 um wide, and
 the top's global route then filled one area of the strip past what the
 router can fill, with no edge over capacity. The lane is 2,186.40 um wide.
+
+Power
+-----
+
+On the locked workload the block draws 56.01 mW against 53.67 mW in
+release 1.5 (``power_tables_1.5.rst`` and ``power_tables_1.6.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.5 (mW)
+     - Release 1.6 (mW)
+   * - Lane, spare cells
+     - none
+     - 0.246
+   * - Lane, clock tree
+     - 2.165
+     - 2.378
+   * - Lane, in all
+     - 11.582
+     - 12.067
+   * - Top's own cells, spare cells
+     - none
+     - 0.116
+   * - Top's own cells, clock tree
+     - 2.085
+     - 2.355
+
+The spare registers draw the clock power of an idle flop, about 4.8 uW
+each, and their logic and tie cells only leakage. Each lane's tree grew
+by 0.21 mW and the top's by 0.27 mW, with 51 and 24 more sinks spread
+through the logic, though the placements differ too. A tied clock would
+have saved the registers' 1.10 mW and part of the trees' growth, at the
+price of a clock net for every register that a later change uses.
+
+Open
+----
+
+* The top's clock tree buffers in the channels between lanes stand up to
+  544 um from a group, beyond the 500 um that bounds the function cells.
+* The spare registers are on no scan chain; a change that uses one must
+  stitch it in the same metal layers.
+* The lane's pool takes 1.95% of its cell area, near the top of the range.
+* The groups were placed for the flow's placement seed only.
+

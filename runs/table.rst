@@ -429,3 +429,50 @@ after the stage's last global route; DRC is the router's count.
      - 0
      - 0
      - lane 516,728, top 280,314 (cells)
+   * - ``make signoff`` of e1263a2 (spare cells in both levels, the lane
+       widened to 2,186.40 um)
+     - both levels pass every check but ``record`` (and ``levels``, which
+       follows the lane's); ``make checks`` fails ``check-scan`` at both
+       levels, whose chain trace counted the spare registers as scan flops
+       on no chain (fixed in 4438887); block power 56.01 mW
+     - lane +0.110, top +0.651
+     - 0
+     - lane +0.047, top +0.112
+     - 0
+     - 0
+     - lane 527,526, top 283,090 (cells)
+   * - ``make signoff SIGNOFF_ARGS=--record`` of 86c0574 (the spare pool
+       check and its probe, the specification's Spare cells section, the
+       scan checks with the spare registers counted apart)
+     - both levels ``SIGNOFF PASS``, every project check passes; the same
+       figures and final DEFs as e1263a2
+     - lane +0.110, top +0.651
+     - 0
+     - lane +0.047, top +0.112
+     - 0
+     - 0
+     - lane 527,526, top 283,090 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of bdf215a
+       (the first release 1.6 build), record committed first
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes; ``make handoff`` fails its SPEF read-back on two
+       warnings for each spare cell's open output (``handoff.rst``)
+     - lane +0.110, top +0.651
+     - 0
+     - lane +0.047, top +0.112
+     - 0
+     - 0
+     - lane 527,526, top 283,090 (cells)
+   * - ``make signoff`` and ``make handoff`` on a clean checkout of faa293a
+       (release 1.6: spare cells in both levels, the wider lane, the pool
+       check, the read-back of open outputs)
+     - both levels ``SIGNOFF PASS`` with ``record`` passing, every project
+       check passes, 23 views read back and every comparison within
+       0.01 ns; block power 56.01 mW; the final DEFs of both levels equal
+       those of every other build of the same flow
+     - lane +0.110, top +0.651
+     - 0
+     - lane +0.047, top +0.112
+     - 0
+     - 0
+     - lane 527,526, top 283,090 (cells)

@@ -27,7 +27,7 @@ logic cells, which have no module name after flat synthesis, count for the
 unit of the first registers that they reach. Reports and pictures are in
 ``runs/congestion/``: ``release_*`` for release 1.0's floorplan (commit
 a0152c2, which adds only the map's outputs to it), ``r11_*`` for release 1.1
-(commit 7256ca4), and ``r12_*`` to ``r15_*`` for releases 1.2 to 1.5, with
+(commit 7256ca4), and ``r12_*`` to ``r16_*`` for releases 1.2 to 1.6, with
 the case as suffix. A truncated gcell file made the script stop with an
 error, as a missing guide file does.
 
@@ -280,6 +280,8 @@ Release, case  Edges over  Tightest area           First-route overflow  Wire le
 1.4, c         0           85, (2,462.4, 648.0)    5,491 on 3,770        2,580,124    not routed
 1.5, b         0           87, (2,779.2, 1,252.8)  2,103 on 1,355        2,307,241    release build
 1.5, c         0           81, (2,779.2, 1,252.8)  4,583 on 2,927        2,320,374    not routed
+1.6, b         0           82, (2,520.0, 576.0)    1,572 on 1,150        2,317,566    release build
+1.6, c         0           79, (2,534.4, 604.8)    4,277 on 2,983        2,331,174    not routed
 =============  ==========  ======================  ====================  ===========  ==============
 
 Release 1.5 narrows the lane by 47.52 um and widens the report builder's
@@ -289,6 +291,15 @@ tenth of every signal layer held back. Its maps are ``r15_b`` and
 ``r15_c``. The tightest area of both lies at the east edge of the census
 read corridor, beside the column, and no longer among the report builder's
 queue. The placement seeds were not swept for release 1.5.
+
+Release 1.6 adds spare cells to both levels and widens the lane by
+32.16 um to hold them, which narrows the report builder's strip to
+446.40 um. Cases b and c again run on the release's own lane (maps
+``r16_b`` and ``r16_c``). The tightest area moved into the strip, level
+with lane 0, at 82% and 79%. A lane of 2,191.20 um, which would place at
+53.95% rather than 54.12%, left the strip 441.60 um wide and its tightest
+area at 101% in case b (``spares.rst``). The placement seeds were not swept
+for release 1.6.
 
 The single edges of case c lay upright in the report builder's strip, at
 (2,491.2, 1,015.2) in release 1.2 and (2,505.6, 1,036.8) in release 1.3.
