@@ -88,6 +88,13 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - not run (the check came with release 1.5)
      - every gate within the specification's bound at both levels
        (Clock-gate enabled shares, below)
+   * - ``check-spares`` and ``check-spares-probe``
+     - ``checks/spares.py`` and ``checks/spares_probe.py``
+       (``spares.rst``)
+     - not run (the check came with release 1.6)
+     - not run; in release 1.6 both levels pass (51 and 24 groups, 1.95%
+       and 1.71%, furthest function cell 108.7 and 483.6 um), and the
+       lane with group 0 removed and with one input floating fails
 
 Every check ran inside ``make signoff`` on the sign-off folders of the same
 run. When the checks were first written, the flat checks and the

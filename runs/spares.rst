@@ -130,6 +130,30 @@ The 2,191.20 um lane leaves the report builder's strip 441.60 um wide, and
 the top's global route then filled one area of the strip past what the
 router can fill, with no edge over capacity. The lane is 2,186.40 um wide.
 
+Pool check
+----------
+
+``make check-spares`` reads the specification's two tables (the group's
+kinds and the level's groups, share and distance bounds) and measures the
+final layout of each level. It fails on a group count or a group's kinds
+other than specified, a share outside 1 to 2%, a function cell further
+than the bound from a group or a spare register, a floating input, an input
+on anything but its own group's tie net, a tie net with more than 8 loads
+or a load outside its group, a connected output, a register clock off the
+clock tree, and a spare cell moved, changed or removed since insertion.
+``make check-spares-probe`` writes two damaged copies of the lane's final
+layout and passes only if the check fails each for its own reason::
+
+    FAIL 50 groups where the specification gives 51
+    FAIL u_carrier_ctx.g_window\[4\].entry\[40\]$_SDFF_PP0_ is 136.8 um from the nearest group, over 120 um
+    FAIL input u_spare_0_nand2_0 A is floating
+
+Hand-made copies with a moved, flipped, resized or unfixed spare cell, a
+connected output, a foreign load on a tie net, too many loads, a clock pin
+on a tie net, a NAND2 input held low, an extra or misnamed spare cell, or no
+NETS section each failed the check too, as did copies of the specification
+with the section, a column or a row missing or a bound tightened.
+
 Power
 -----
 
