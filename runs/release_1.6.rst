@@ -262,4 +262,5 @@ largest single bit is 0.0098 ns at ``scan_out[5]`` at the slow corner
 
 A CI trial (``.ci/run`` with an empty ``HOME`` and ``THREADS=4``) on a clean
 clone of 86c0574, run beside the record build, passed 8 of 8 checks in
-18 min 58 s.
+18 min 58 s, and one on 585d6e9, whose later commits change only documents
+and run records, passed 8 of 8 in 19 min 54 s.
