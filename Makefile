@@ -118,10 +118,57 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,11,$$($(level
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,12,$$($(level)_DIR)/11_route.def,doc/spec.rst)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,13,$$($(level)_DIR)/12_eco.def)))
 
-# final layout: DEF and netlist of the last stage, and the GDS with the
-# kit's cells and memories merged in by KLayout
+# Release 1.6, whose base layers release 1.7 keeps: its sources taken from
+# its own commit and laid out at its pinned thread count, in a folder of the
+# build, and held to the digests of its final DEFs in its record before any
+# change is made on them
+BASE_COMMIT := faa293a
+BASE_THREADS := 8
+BASE_DIR = $(BUILD)/base
+BASE_BUILD = $(BASE_DIR)/build
+BASE_SHA256_plh_lane := 611df6ddd8934c56d54822145bd261fd9e82e67d5691aa7a3a374a0820f952bc
+BASE_SHA256_plh_top := 6ad7727f7f0f0846391d172156fc8783889b8ee279c16b33bd37d4efefe2ceba
+BASE_LAYOUTS := $(foreach level,$(LEVELS),$(BASE_BUILD)/$(level)/final.def $(BASE_BUILD)/$(level)/final.v \
+    $(BASE_BUILD)/$(level)/final.gds $(BASE_BUILD)/$(level)/6_global_place.def $(BASE_BUILD)/$(level)/8_repair.def)
+
+$(BASE_DIR)/source.stamp:
+	rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	git rev-parse $(BASE_COMMIT) > $@
+
+$(BASE_LAYOUTS) &: $(BASE_DIR)/source.stamp
+	$(MAKE) -C $(BASE_DIR)/source lane-final top-final BUILD=$(abspath $(BASE_BUILD)) THREADS=$(BASE_THREADS) \
+	    > $(BASE_DIR)/build.log 2>&1 || { tail -30 $(BASE_DIR)/build.log; exit 1; }
+	$(foreach level,$(LEVELS),echo "$(BASE_SHA256_$(level))  $(BASE_BUILD)/$(level)/final.def" | sha256sum -c$(newline))
+
+base: $(BASE_LAYOUTS)
+.PHONY: base
+
+# the change of release 1.7 on each level's final layout of release 1.6:
+# the level's patch moves pins between nets and takes spare cells into use,
+# and the nets that it changes are routed again
+define metal_eco_rules
+$$($(1)_DIR)/14_metal_eco.stamp: flow/metal_eco.tcl flow/$(1)/metal_eco_patch.tcl flow/common.tcl flow/spares.tcl \
+        flow/$(1)/settings.tcl $$($(1)_SDC) $(BASE_BUILD)/$(1)/final.def $$($(1)_LEFS) $$($(1)_LIBERTY) $$($(1)_LIBERTY_FAST) FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(value place_and_route))
+
+$$($(1)_DIR)/14_metal_eco.def: $$($(1)_DIR)/14_metal_eco.stamp
+	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+	DESIGN=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$$($(1)_LEFS)" LIBERTY="$$($(1)_LIBERTY)" \
+	LIBERTY_FAST="$$($(1)_LIBERTY_FAST)" SDC=$$($(1)_SDC) SPEC=doc/interface.rst STAGE_IN=$(BASE_BUILD)/$(1)/final.def \
+	PATCH=flow/$(1)/metal_eco_patch.tcl STAGE_OUT=$$@ STAGE_NETLIST=$$(@:.def=.v) REPORTS=$$($(1)_DIR)/reports \
+	$$(call place_and_route,flow/metal_eco.tcl,$$($(1)_DIR)/logs/14_metal_eco.log)
+
+$(subst plh_,,$(1))-metal-eco: $$($(1)_DIR)/14_metal_eco.def
+.PHONY: $(subst plh_,,$(1))-metal-eco
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call metal_eco_rules,$(level))))
+
+# final layout: DEF and netlist of the metal-only change, and the GDS with
+# the kit's cells and memories merged in by KLayout
 define final_rules
-$$($(1)_DIR)/final.def: $$($(1)_DIR)/13_final.def
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/14_metal_eco.def
 	cmp -s $$< $$@ || cp $$< $$@
 	cp $$(<:.def=.v) $$(@:.def=.v)
 
@@ -344,7 +391,8 @@ check-hold-buffers:
 
 # the spare-cell pool against the specification and against its place at
 # insertion, then on two damaged copies of the lane, which must fail it
-spares_check = python3 checks/spares.py $(1) --def $(2) --start $($(1)_DIR)/6_global_place.def \
+spares_check = python3 checks/spares.py $(1) --def $(2) --start $(BASE_BUILD)/$(1)/6_global_place.def \
+    --patch flow/$(1)/metal_eco_patch.tcl \
     --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --spec doc/spec.rst --report $(3)
 
 check-spares:
@@ -369,7 +417,7 @@ check-spares-probe:
 	$(call spares_probe_case,floating_input,^FAIL input u_spare_0_[^ ]+ [^ ]+ is floating)
 
 check-floorplan:
-	python3 checks/floorplan.py --lane $(plh_lane_DIR)/8_repair.def --top $(plh_top_DIR)/final.def \
+	python3 checks/floorplan.py --lane $(BASE_BUILD)/plh_lane/8_repair.def --top $(plh_top_DIR)/final.def \
 	    --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane) $(MACRO_LEFS_plh_top) --utilization 54.0 --tolerance 1.0 --channel 35.0
 
 check-topmetal2:

@@ -79,3 +79,6 @@ set spare_min_logic 0.0
 set spare_distance 110.0
 set spare_search 60.0
 set spare_clock clk
+
+# metal-only change: the highest layer that its new wires may take
+set metal_eco_top_layer Metal3

@@ -152,3 +152,6 @@ set spare_min_logic 2000.0
 set spare_distance 500.0
 set spare_search 300.0
 set spare_clock clk
+
+# metal-only change: the highest layer that its new wires may take
+set metal_eco_top_layer Metal3
