@@ -315,6 +315,21 @@ def check(args, spec, report):
         if drivers:
             tie_nets[net] = drivers[0]
 
+    # a spare whose output drives a net is in use, and must be one that the
+    # metal-only patch names; its inputs may then be on function nets
+    used = {}
+    for name, (master, _) in sorted(spares.items()):
+        if master in tie_masters:
+            continue
+        outputs = [pin for pin, info in pins[master].items() if info["direction"] == "OUTPUT"]
+        driven = [net for pin in outputs for net in on.get((name, pin), [])]
+        if driven:
+            used[name] = driven[0]
+    for name in sorted(used.keys() - args.used):
+        faults.append(f"output {name} is connected to {used[name]}, and no patch takes {name} into use")
+    for name in sorted(args.used - used.keys()):
+        faults.append(f"the patch takes {name} into use, but its output is open")
+
     for name, (master, _) in sorted(spares.items()):
         if not pins[master]:
             faults.append(f"the LEF gives {master} no pins")
@@ -325,13 +340,13 @@ def check(args, spec, report):
             if len(connected) > 1:
                 faults.append(f"{name} {pin} is on {len(connected)} nets")
             if info["direction"] == "OUTPUT":
-                if connected and master not in tie_masters:
-                    faults.append(f"output {name} {pin} is connected to {connected[0]}")
                 continue
             if not connected:
                 faults.append(f"input {name} {pin} is floating")
                 continue
             net = connected[0]
+            if name in used and net not in tie_nets:
+                continue
             if pin == "CLK" and name in registers:
                 if net in tie_nets or not nets[net][1]:
                     faults.append(f"clock {name} {pin} is on {net}, which is not a clock net")
@@ -339,7 +354,7 @@ def check(args, spec, report):
             driver = tie_nets.get(net, (None, None))[0]
             if driver is None or group_of[driver] != group_of[name]:
                 faults.append(f"input {name} {pin} is on {net}, which no tie cell of its group drives")
-            elif master in spec["kinds"] and spares[driver][0] != spec["ties"].get(master):
+            elif name not in used and master in spec["kinds"] and spares[driver][0] != spec["ties"].get(master):
                 faults.append(f"input {name} {pin} is held by {spares[driver][0]}, where the group table gives "
                               f"{spec['ties'].get(master, 'none')}")
 
@@ -354,6 +369,21 @@ def check(args, spec, report):
                     or pins[spares[instance][0]].get(pin, {}).get("direction") != "INPUT":
                 faults.append(f"the tie net {net} of group {group_of[driver]} reaches {instance} {pin}")
     report.append(f"{len(tie_nets)} tie nets, at most {most} loads on one")
+
+    report.append("")
+    report.append(f"spare cells in use: {len(used)}")
+    for name in sorted(used, key=lambda entry: (int(SPARE.fullmatch(entry)[1]), entry)):
+        inputs = [f"{pin}={on[name, pin][0]}" for pin, info in sorted(pins[spares[name][0]].items())
+                  if info["direction"] == "INPUT" and on.get((name, pin))]
+        report.append(f"used {name} {spares[name][0]} drives {used[name]} from {' '.join(inputs)}")
+    left = Counter(master for name, (master, _) in spares.items() if name not in used)
+    left_area = sum(count * sizes[master][0] * sizes[master][1] for master, count in left.items())
+    whole = sorted(int(group) for group, members in groups.items() if not any(name in used for name in members))
+    report.append(f"pool left: {sum(left.values())} cells, {left_area:.1f} um2 "
+                  f"({100.0 * left_area / other_area if other_area else math.inf:.2f}% of the other cell area), "
+                  f"{len(whole)} of {len(groups)} groups untouched")
+    for master in sorted(left):
+        report.append(f"left {master:20} {left[master]:6d} of {kinds[master]}")
 
     # against the layout at insertion
     start = {name: (master, location) for name, master, location in start_components if name.startswith("u_spare_")}
@@ -385,7 +415,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spec", type=Path, default=Path("doc/spec.rst"))
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--patch", type=Path, help="the metal-only patch, whose patch_spare lines name the spares in use")
     args = parser.parse_args()
+    args.used = set()
+    if args.patch:
+        try:
+            args.used = set(re.findall(r"^patch_spare (\S+)", args.patch.read_text(), re.M))
+        except OSError as error:
+            print(f"cannot read the patch: {error!r}")
+            sys.exit(1)
+        if not args.used:
+            print(f"{args.patch} takes no spare into use")
+            sys.exit(1)
 
     report = [f"{args.level} spare cells in {args.final}", ""]
     try:
