@@ -594,6 +594,42 @@ check-antenna-strict:
 	python3 checks/antenna_strict.py --kit-deck $(ANTENNA_DECK) --gds $(plh_top_DIR)/final.gds --top plh_top \
 	    --work $(CHECKS_OUT)/antenna_plh_top --threads $(THREADS)
 
+# each level's GDS against release 1.6, layer by layer, in which only metal
+# and via layers may differ, because a metal-only change reuses every base mask
+BASE_GDS_plh_lane = $(BASE_BUILD)/plh_lane/final.gds
+BASE_GDS_plh_top = $(BASE_BUILD)/plh_top/final.gds
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+
+# $(call gds_xor,level,gds,report)
+gds_xor = python3 checks/gds_xor.py $(BASE_GDS_$(1)) $(2) --top $(1) --layers $(LAYER_PROPERTIES) \
+    --metal $(METAL_LAYERS) --threads $(THREADS) --report $(3)
+
+check-gds-xor:
+	@mkdir -p $(CHECKS_OUT)
+	status=0; \
+	$(foreach level,$(LEVELS),$(call gds_xor,$(level),$($(level)_DIR)/final.gds,$(CHECKS_OUT)/gds_xor_$(level).rpt) || status=1;) \
+	exit $$status
+
+GDS_XOR_PROBE := $(CHECKS_OUT)/gds_xor_probe
+
+# a crash also exits 1, so each run must name the base layers as well
+define gds_xor_probe_case
+@rm -f $(GDS_XOR_PROBE)/$(1).rpt
+@$(call gds_xor,plh_lane,$(GDS_XOR_PROBE)/$(1).gds,$(GDS_XOR_PROBE)/$(1).rpt) > $(GDS_XOR_PROBE)/$(1).log 2>&1; \
+    status=$$?; test $$status -eq 1 || { cat $(GDS_XOR_PROBE)/$(1).log; echo "the check exited $$status on $(1).gds, not 1"; exit 1; }
+@grep -E '$(2)' $(GDS_XOR_PROBE)/$(1).rpt || \
+    { cat $(GDS_XOR_PROBE)/$(1).log; echo "the check failed $(1).gds, but named no base layer expected"; exit 1; }
+endef
+
+check-gds-xor-probe:
+	@mkdir -p $(GDS_XOR_PROBE)
+	python3 checks/gds_xor_probe.py $(BASE_GDS_plh_lane) $(GDS_XOR_PROBE) --top plh_lane --lef $(CELL_LEF) \
+	    --master sg13g2_nand2_1 --swap-to sg13g2_nor2_1
+	$(call gds_xor_probe_case,moved,^FAIL base layers differ .*Activ\.drawing.*GatPoly\.drawing)
+	$(call gds_xor_probe_case,swapped,^FAIL base layers differ .*(Activ|GatPoly)\.drawing)
+.PHONY: check-gds-xor check-gds-xor-probe
+
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
     check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
