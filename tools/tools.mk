@@ -22,8 +22,8 @@ EQCHECK_WALL_S ?= 3600
 EQCHECK_RESET_CYCLES := 8
 EQCHECK_BOXES_plh_top = plh_lane
 
-# $(call prove,design,rtl files,liberty,netlist,stages folder,work folder)
-define prove
+# $(call prove_job,design,rtl files,liberty,netlist,stages folder,work folder)
+define prove_job
 	rm -rf $(6) && mkdir -p $(6)/in
 	gatesyn ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(EQCHECK_BOXES_$(1)),--blackbox $(box)) \
 	    --remove-port scan_out --findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1
@@ -34,6 +34,11 @@ define prove
 	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBERTY@|$(foreach lib,$(3),'$(lib)',)|" -e 's|,\]|]|' -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e 's|@RESET_CYCLES@|$(EQCHECK_RESET_CYCLES)|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
 	    tools/eqcheck.yaml.in > $(6)/job.yaml
+endef
+
+# $(call prove,design,rtl files,liberty,netlist,stages folder,work folder)
+define prove
+	$(call prove_job,$(1),$(2),$(3),$(4),$(5),$(6))
 	cd $(6) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
@@ -42,3 +47,17 @@ endef
 # $(call simulate,top,sources,include folders,defines,log)
 simulate = poppy sim -nospecify --threads $(THREADS) --top $(1) $(foreach folder,$(3),-I$(folder)) \
     $(foreach name,$(4),-D$(name)) $(2) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+
+# logic difference: the same job on a netlist that is not expected to pass,
+# with every differing point reported, listed by tools/difference.py from
+# the report (exit 1 from eqcheck is the expected verdict here)
+EQCHECK_DIFFERENCES := 1000
+
+# $(call difference,design,rtl files,liberty,netlist,stages folder,work folder,list)
+define difference
+	$(call prove_job,$(1),$(2),$(3),$(4),$(5),$(6))
+	echo 'max_reported_differences: $(EQCHECK_DIFFERENCES)' >> $(6)/job.yaml
+	cd $(6) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; \
+	    test $$status -eq 1 || { echo "eqcheck exited $$status, not 1 (a difference)"; exit 1; }
+	python3 tools/difference.py $(6)/report.json --out $(7)
+endef
