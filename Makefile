@@ -261,6 +261,30 @@ $(foreach level,$(LEVELS),$(eval $(call prove_rules,$(level))))
 equivalence: lane-equivalence
 .PHONY: equivalence
 
+# the logic difference between release 1.6's final netlist of each level and
+# the changed RTL, then the proof that the level's patched netlist equals it
+BASE_LIBERTY_plh_lane = $(plh_lane_LIBERTY)
+BASE_LIBERTY_plh_top = $(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib \
+    $(BASE_BUILD)/plh_lane/views/plh_lane_$(CORNER).lib
+
+define metal_eco_proof_rules
+$(subst plh_,,$(1))-eco-difference: $(BASE_BUILD)/$(1)/final.v $$($(1)_NETLIST)
+	@mkdir -p $$($(1)_DIR)/eco_difference
+	$$(call difference,$(1),$$(call rtl_files,$(1)),$$(abspath $$(BASE_LIBERTY_$(1))),$(BASE_BUILD)/$(1)/final.v,$$($(1)_DIR)/synth/stages,\
+	    $$(realpath $$($(1)_DIR))/eco_difference,$$($(1)_DIR)/reports/eco_difference.txt)
+
+$(subst plh_,,$(1))-eco-equivalence: $$($(1)_DIR)/final.def $$($(1)_NETLIST)
+	$$(call prove,$(1),$$(call rtl_files,$(1)),$$(abspath $$($(1)_LIBERTY)),$$($(1)_DIR)/final.v,$$($(1)_DIR)/synth/stages,\
+	    $$(realpath $$($(1)_DIR))/eco_equivalence)
+.PHONY: $(subst plh_,,$(1))-eco-difference $(subst plh_,,$(1))-eco-equivalence
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call metal_eco_proof_rules,$(level))))
+
+eco-difference: lane-eco-difference top-eco-difference
+eco-equivalence: lane-eco-equivalence top-eco-equivalence
+.PHONY: eco-difference eco-equivalence
+
 # sign-off's early checks: constraints and taps of the placed lane, and of
 # the top from its synthesized netlist
 early: $(plh_lane_DIR)/8_repair.def $(plh_lane_VIEWS) $(plh_top_NETLIST)
@@ -631,7 +655,8 @@ check-gds-xor-probe:
 .PHONY: check-gds-xor check-gds-xor-probe
 
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
-    check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
+    check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe check-gds-xor \
+    check-gds-xor-probe
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
     check-reset check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
 
