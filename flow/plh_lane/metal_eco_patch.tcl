@@ -72,7 +72,9 @@ patch_pin u_spare_18_inv_0 A u_spare_18_lo0 eco_events_clear
 patch_pin u_spare_18_inv_0 Y - eco_events_keep
 patch_pin _18029_ B1 _01313_ eco_events_keep
 
-# EVENTS bit 0: the capture cycle's header event (net2483, hdr_valid)
+# EVENTS bit 0: the capture cycle's header event, taken from the clock-gate
+# enable's copy of hdr_valid out of reset (net3808) rather than from the
+# output port's own net, which has little setup to spare
 patch_net eco_events_load_n
 patch_spare u_spare_18_nand2_0
 patch_pin u_spare_18_nand2_0 A u_spare_18_hi eco_events_clear
@@ -80,7 +82,7 @@ patch_pin u_spare_18_nand2_0 B u_spare_18_hi _01313_
 patch_pin u_spare_18_nand2_0 Y - eco_events_load_n
 patch_net eco_events_next0
 patch_spare u_spare_18_mux2
-patch_pin u_spare_18_mux2 A0 u_spare_18_lo2 net2483
+patch_pin u_spare_18_mux2 A0 u_spare_18_lo2 net3808
 patch_pin u_spare_18_mux2 A1 u_spare_18_lo2 _09161_
 patch_pin u_spare_18_mux2 S u_spare_18_lo1 eco_events_load_n
 patch_pin u_spare_18_mux2 X - eco_events_next0
