@@ -409,6 +409,20 @@ check-paths: check-paths-sections
 	    $(PATHS_REPORTS)
 .PHONY: check-paths-sections
 
+# setup at the slow corner and hold at the fast corner through every net of
+# each level's metal-only patch, as sign-off times the level
+define eco_paths_rules
+check-eco-paths-$(subst plh_,,$(1))-$(2):
+	@mkdir -p $(PATHS_OUT)
+	$(call level_paths_env,$(1),func,$(2)) PATH_DELAY=$(3) PATCH=flow/$(1)/metal_eco_patch.tcl \
+	    REPORT=$(PATHS_OUT)/eco_$(1)_$(2).rpt $(call place_and_route,checks/eco_paths.tcl,$(PATHS_OUT)/eco_$(1)_$(2).log)
+check-eco-paths: check-eco-paths-$(subst plh_,,$(1))-$(2)
+.PHONY: check-eco-paths-$(subst plh_,,$(1))-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_paths_rules,$(level),slow,max))$(eval $(call eco_paths_rules,$(level),fast,min)))
+.PHONY: check-eco-paths
+
 check-hold-buffers:
 	python3 checks/hold_buffers.py $(plh_lane_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_lane)
 	python3 checks/hold_buffers.py $(plh_top_DIR)/final.def --lef $(CELL_LEF) $(MACRO_LEFS_plh_top)
@@ -656,7 +670,7 @@ check-gds-xor-probe:
 
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
     check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe check-gds-xor \
-    check-gds-xor-probe
+    check-gds-xor-probe check-eco-paths
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
     check-reset check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
 
@@ -681,6 +695,15 @@ integration-tables:
 	    --flat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_OUT)/flat_$(mode)_$(corner).rpt)) \
 	    --chains $(CHECKS_OUT)/scan_plh_top/chains.rpt --spares $(foreach level,$(LEVELS),$(CHECKS_OUT)/spares_$(level).rpt)
 .PHONY: integration-tables
+
+# the spare cells that each level's patch uses, with the farthest driver or
+# load of each, as tables for the run record
+eco-tables:
+	@mkdir -p $(CHECKS_OUT)
+	$(foreach level,$(LEVELS),python3 checks/eco_table.py $(level) --def $($(level)_DIR)/final.def \
+	    --patch flow/$(level)/metal_eco_patch.tcl --lef $(CELL_LEF) $(MACRO_LEFS_$(level)) \
+	    --out $(CHECKS_OUT)/eco_$(level).rst$(newline))
+.PHONY: eco-tables
 
 # hand-off to chip integration: the views of both levels, written from the
 # final databases one corner a session, each read back in a session of its

@@ -48,6 +48,11 @@ check lane_flow make BUILD="$build" THREADS="$threads" ci-flow
 # equivalence of that flow's last netlist with the RTL
 check lane_equivalence make BUILD="$build" THREADS="$threads" equivalence
 
+# release 1.6's layouts rebuilt from their commit and held to their digests,
+# the metal-only change on them, its proof against the RTL, the spare pool
+# that it leaves and the layers that it changes
+check metal_eco make BUILD="$build" THREADS="$threads" eco-equivalence check-spares check-gds-xor
+
 # constraints of each level against the limits, before routing
 check early make BUILD="$build" THREADS="$threads" early
 
