@@ -265,8 +265,21 @@ read at edge *n* gives ``cfg_rvalid`` and ``cfg_rdata`` at edge n + 2. A
 write takes effect for beats that reach frame lock after it; beats within 8
 cycles of the write may see either value, so software must change settings
 only on a quiet carrier or accept one decision with either value. Unused
-addresses read 0 and ignore writes. Counters saturate at 0xFFFF and are
-cleared only by reset.
+addresses read 0 and ignore writes.
+
+``DROPS`` and ``EVENTS`` (access RC) count over intervals. A read of either
+register returns its count since the previous read of that register, or
+since reset, and starts a new count. A read sampled at edge *n* returns what
+was counted up to edge n, and edge n + 1 is the read's capture, at which the
+lane's configuration port loads the read data and the new count starts.
+An increment at the capture is the first of the new count, so no increment
+is returned twice or lost between reads. ``EVENTS`` is incremented at each
+edge at which ``hdr_valid`` is seen high. ``DROPS`` is incremented 5 edges
+after the beat whose decision loses a candidate is sampled at ``in_`` (see
+the specification, Frame lock). Each count saturates at 0xFFFF within its
+interval, and the count that follows a saturated read starts from the
+increment at its capture, if there is one. A read of another register, or a
+write to any address, changes neither count.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +306,9 @@ cleared only by reset.
      - consecutive misses that take ``LOCK`` to ``SEARCH`` (0 acts as 1)
    * - 0x3
      - ``DROPS``
-     - RO [15:0]
+     - RC [15:0]
      - 0
-     - header candidates lost
+     - header candidates lost since the previous read
    * - 0x4
      - ``LOCKED``
      - RO [5:0]
@@ -303,9 +316,9 @@ cleared only by reset.
      - bit *t* is 1 while carrier *t* is in ``LOCK``
    * - 0x5
      - ``EVENTS``
-     - RO [15:0]
+     - RC [15:0]
      - 0
-     - header events sent
+     - header events sent since the previous read
 
 Top registers
 -------------
@@ -326,8 +339,9 @@ Lane registers are returned in bits [15:0] of a 32-bit word.
    * - 0x0000
      - ``ID``
      - RO [31:0]
-     - 0x504C4801
-     - design identifier
+     - 0x504C4802
+     - design identifier: ``PLH`` in ASCII in [31:8] and the design
+       revision (2) in [7:0]
    * - 0x0001
      - ``EVENT_ENABLE``
      - RW [0]
@@ -405,7 +419,37 @@ the queue counts the event being sent. An event that finds the queue full
 is dropped and counted in ``events_dropped``; an event leaving in the same
 cycle does not make room for it.
 ``beats_dropped`` counts station beats with a tag at or above ``CARRIERS``.
-All three status counters saturate at 0xFFFF and are cleared only by reset.
+
+A status read returns the three counters and starts each of them again, so
+every status packet gives the counts since the previous status read, or
+since reset. The parser executes a request in the cycle after its last word
+is taken, and a status read takes the counters when it is executed with the
+response slot free. For a status read taken at edge *T* that capture is edge
+T + 1 when no earlier response is waiting to be sent, or else the first edge
+at which the last word of the earlier response is seen on
+``host_out_data``. In both cases the capture is the last edge at which
+``host_in_ready`` is seen low after the request. The packet gives what was
+counted up to the edge before the capture. An increment at the capture is
+the first of the new count, so no increment is returned twice or lost
+between status reads. Each counter saturates at 0xFFFF within its interval,
+and the count that follows a saturated read starts from the increment at its
+capture, if there is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Incremented at
+   * - ``events_dropped``
+     - the edge after the one at which the event is seen on its lane's
+       ``hdr_valid`` (up to 4 at one edge)
+   * - ``malformed``
+     - the edge after the packet's last word is taken, which is never a
+       status read's capture, because the parser executes one request at a
+       time
+   * - ``beats_dropped``
+     - 2 edges after the beat is taken at the ``chK_`` pins (up to 4 at one
+       edge)
 
 Responses are never dropped. The parser holds ``host_in_ready`` low while a
 response can't be queued, so a stalled ``host_out_`` stops the parser but
@@ -425,6 +469,12 @@ Where requests meet
        returned or in the entry after the clear
    * - back-to-back updates of one entry
      - serialised; each sees the one before
+   * - status read and a status counter increment
+     - an increment at the read's capture goes to the next status packet,
+       one at an earlier edge to this one
+   * - read of ``DROPS`` or ``EVENTS`` and an increment of that counter
+     - an increment at the read's capture goes to the next read, one at an
+       earlier edge to this one
    * - census read without clear and an update in flight
      - the read returns the entry before or after the update, in the order
        the engine took them

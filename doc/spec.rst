@@ -219,7 +219,9 @@ capture's completion to its result is under 1,100 cycles, a result always
 arrives before its carrier's next header.
 
 Every candidate lost (no free slot, losing a comparison, taken by an expected
-header) adds 1 to the lane's drop counter.
+header) adds 1 to the lane's drop counter at edge E + 5, where E is the edge
+at which the beat whose decision loses it is sampled at ``in_``. A beat loses
+at most one candidate.
 
 Capture
 ~~~~~~~
@@ -292,6 +294,20 @@ The slot is freed once pass 2 has read it. The event carries the slot's
 carrier, code, timestamp, offset, state and expected flag, with
 ``hdr_counted = 1`` only for an expected header that was a hit and left the
 carrier in ``LOCK``. Every served slot gives one event.
+
+Lane counters
+~~~~~~~~~~~~~
+
+The drop counter (``DROPS``) and the event counter (``EVENTS``) are 16 bits
+wide. The event counter is incremented at the edge at which each event is
+seen on ``hdr_valid`` (S + 120), and the drop counter as Frame lock states.
+Each is cleared by its own configuration read. The configuration port samples
+a read at edge *n* into its pin register and executes it at edge n + 1, the
+read's capture: ``cfg_rdata`` takes the count, and the counter takes the
+increment of that same edge (0 or 1) in place of adding it. The read thus
+returns the increments up to edge n, and the next read starts from the one
+at n + 1. Within the interval between two reads each counter stops at 0xFFFF.
+Reads of other addresses and writes leave both counters alone.
 
 Top function
 ------------
@@ -397,6 +413,23 @@ bound to each of the eight macros checks both tables while the top testbench
 runs its census, malformed, workload and reset-in-traffic cases
 (``make check-census-pins``). The bench that sign-off runs may not reach
 inside the design, so it leaves the checker out.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+The configuration block keeps the status counters ``events_dropped``,
+``malformed`` and ``beats_dropped``, 16 bits each, incremented at the edges
+that the interface document gives. A status read has one word, so the parser
+executes it in the cycle after that word is taken. When the report builder's
+response slot is free in that cycle, the slot loads the three counts at the
+edge that ends it, the read's capture, and each counter loads the increment of
+that same edge (up to 4 events, one packet or up to 4 beats) in place of adding
+it. While an earlier response still waits in the slot, the request stays in
+execution, with ``host_in_ready`` low, until the edge at which that response's
+last word is loaded for sending, and is captured at the next edge. So each
+status packet holds the increments from the previous capture up to the edge
+before its own. Within the interval between two status reads each counter
+stops at 0xFFFF.
 
 Reset
 ~~~~~
@@ -1129,12 +1162,12 @@ behind an enable, and far below the 100% of an enable stuck at one.
      - ``u_config.u_drops_gate``
      - drop counter (16)
      - 0.5
-     - counts dropped candidates
+     - counts dropped candidates, cleared by its reads
    * - lane
      - ``u_config.u_events_gate``
      - event counter (16)
      - 0.5
-     - counts header events
+     - counts header events, cleared by its reads
    * - lane
      - ``u_capture.g_slot[*].u_state_gate``
      - the slot's state, owner, word count, expected and offset flags (12)
@@ -1229,17 +1262,18 @@ behind an enable, and far below the 100% of an enable stuck at one.
      - ``u_config.u_events_dropped_gate``
      - dropped event counter (16)
      - 0.5
-     - events that find the report queue full
+     - events that find the report queue full, and status reads
    * - top
      - ``u_config.u_malformed_gate``
      - malformed packet counter (16)
      - 0.5
-     - malformed host packets
+     - malformed host packets, and status reads
    * - top
      - ``u_config.g_beats.u_gate``
      - dropped beat counter (16)
      - 35
-     - beats whose tag is past the carriers, on 28% of the workload's cycles
+     - beats whose tag is past the carriers, on 28% of the workload's
+       cycles, and status reads
 
 
 Spare cells
