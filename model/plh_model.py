@@ -294,6 +294,7 @@ class Lane:
         self.drops = 0
         self.event_count = 0
         self.completions = 0
+        self.read_from = {3: 0, 5: 0}
 
     # registers
 
@@ -312,12 +313,13 @@ class Lane:
             return self.hit_count
         if address == 2:
             return self.miss_count
-        if address == 3:
-            return min(self.drops, 0xFFFF)
         if address == 4:
             return self.locked()
-        if address == 5:
-            return min(self.event_count, 0xFFFF)
+        if address in (3, 5):
+            count = self.drops if address == 3 else self.event_count
+            value = min(count - self.read_from[address], 0xFFFF)
+            self.read_from[address] = count
+            return value
         return 0
 
     def locked(self):
@@ -392,10 +394,11 @@ class Lane:
                     self.event_count += 1
                 self.record(cycle)
 
+    # the history keeps the counts since reset, unsaturated, so that a read can take its interval
     def record(self, time):
-        registers = self.registers()
-        if not self.history or self.history[-1][1:] != registers:
-            self.history.append((time,) + registers)
+        counts = (self.drops, self.event_count, self.locked())
+        if not self.history or self.history[-1][1:] != counts:
+            self.history.append((time,) + counts)
 
     def takes_effect(self, event):
         if FRAME_LENGTHS[event["code"]] == 0:
@@ -679,7 +682,7 @@ def run_lane(beats, config=(), reset=None, carriers=CARRIERS):
 
 CENSUS_COUNT_FULL = 0xFFFFF
 CENSUS_SUM_FULL = 0x3FFFFF
-DESIGN_ID = 0x504C4801
+DESIGN_ID = 0x504C4802
 
 
 def census_update(entry, signal, noise):
@@ -716,6 +719,8 @@ class Top:
         self.events_dropped = 0
         self.malformed = 0
         self.dropped_lines = []
+        self.status_from = (0, 0, 0)
+        self.lane_read_from = {}
         self.event_packets = []
         self.responses = []
         self.lane_writes = []
@@ -750,7 +755,14 @@ class Top:
             for entry in self.lanes[lane].history:
                 if entry[0] <= self.current:
                     values = entry[1:]
-            return {3: values[0], 4: values[2], 5: values[1]}.get(register, 0)
+            if register == 4:
+                return values[2]
+            if register in (3, 5):
+                count = values[0] if register == 3 else values[1]
+                since = self.lane_read_from.get((lane, register), 0)
+                self.lane_read_from[(lane, register)] = count
+                return min(count - since, 0xFFFF)
+            return 0
         return 0
 
     def config_write(self, address, data):
@@ -779,9 +791,12 @@ class Top:
             self.responses.append([(0x83 << 24) | (words[0] & 0xFFFFFF),
                                    entry >> 32, entry & 0xFFFFFFFF])
         elif opcode == 0x04 and len(words) == 1:
-            self.responses.append([0x84 << 24,
-                                   (min(self.events_dropped, 0xFFFF) << 16) | min(self.malformed, 0xFFFF),
-                                   min(self.dropped_before(self.current), 0xFFFF) << 16])
+            # each counter gives its count since the previous status read
+            counts = (self.events_dropped, self.malformed, self.dropped_before(self.current))
+            events_dropped, malformed, beats_dropped = [min(count - since, 0xFFFF)
+                                                        for count, since in zip(counts, self.status_from)]
+            self.status_from = counts
+            self.responses.append([0x84 << 24, (events_dropped << 16) | malformed, beats_dropped << 16])
         else:
             self.malformed += 1
 
