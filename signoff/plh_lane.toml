@@ -43,6 +43,14 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# release 1.7 changes release 1.6's layout in the metal and via layers
+# alone, and leaves the layers named here as they were
+[frozen]
+start = "$build/base/build/plh_lane/final.def"
+keep = ["base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the change of function is made from the spare cells that release 1.6 placed, and only wiring changes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

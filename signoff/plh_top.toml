@@ -28,6 +28,14 @@ lef = "$build/plh_lane/views/plh_lane.lef"
 gds = "$build/plh_lane/final.gds"
 lib = { slow = "$build/plh_lane/views/plh_lane_slow_1p08V_125C.lib", typical = "$build/plh_lane/views/plh_lane_typ_1p20V_25C.lib", fast = "$build/plh_lane/views/plh_lane_fast_1p32V_m40C.lib" }
 
+# release 1.7 changes release 1.6's layout in the metal and via layers
+# alone, and leaves the layers named here as they were
+[frozen]
+start = "$build/base/build/plh_top/final.def"
+keep = ["base_layers"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "the change of function is made from the spare cells that release 1.6 placed, and only wiring changes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,7 +1,7 @@
 # Release 1.7 on the routed lane of release 1.6, in the metal layers alone:
 # a configuration read of DROPS or EVENTS returns the count and starts it
 # again, and an increment in the read's capture cycle counts in the next
-# interval (specification, Lane configuration registers).
+# interval (specification, Lane counters).
 #
 # Both counters reach their reset through buffers that feed nothing else:
 # rebuffer3017 (DROPS bits 1 to 14, through rebuffer3019) and rebuffer3018

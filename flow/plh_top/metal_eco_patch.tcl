@@ -1,7 +1,8 @@
 # Release 1.7 on the routed top of release 1.6, in the metal layers alone:
 # a status read returns the three status counters and starts them again,
 # what arrives in the read's capture cycle counts in the next interval, and
-# ID reads 0x504C4802 (specification, Status counters and Top registers).
+# ID reads 0x504C4802 (specification, Status counters; interface document,
+# Top registers).
 #
 # The three counters reach their reset through one tree that feeds nothing
 # else below _03898_'s outputs rebuffer2759 and rebuffer7143 (and three bits
