@@ -232,7 +232,9 @@ writes, port B reads. Word *m* of a slot (m = 0 to 31) holds PLSC symbol
 carrier's 32 beats after the SOF beat is written as it stands. At offset 1,
 the SOF beat's symbol 1 is held, each following beat writes ``{symbol 0,
 held}`` and then holds its own symbol 1. The 32nd beat after the SOF beat
-completes the capture at both offsets.
+completes the capture at both offsets. The capture is open up to and
+including that beat, so a hit on it is compared with the open capture as
+Frame lock states, and a candidate it loses is counted as a drop.
 
 With each slot the lane keeps its carrier, sequence number, ``X``, R, the
 SOF beat's timestamp and offset, the expected flag, the frame-lock state
