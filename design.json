@@ -55,7 +55,7 @@
       "+case=config",
       "+test=reset_traffic +case=census +reset_line=20000",
       "+test=reset_traffic +case=workload +reset_line=40000 +reset_cycles=8",
-      "+test=reset_packet",
+      "+test=reset_packet,counters",
       "+test=first_cycle +case=census",
       "+test=first_cycle +case=config",
       "+test=minreset +case=config +seed=1 +verilator+rand+reset+2 +verilator+seed+1",

@@ -46,7 +46,7 @@
       "+case=midreset",
       "+case=missed_sof +tag_shift=2",
       "+case=slots_full,stronger_wins,slot_order",
-      "+test=registers",
+      "+test=registers,counters",
       "+test=reset_before_events +case=stronger_wins,burst +events=6",
       "+test=first_cycle +case=stronger_wins",
       "+test=minreset +case=burst +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
