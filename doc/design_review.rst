@@ -570,3 +570,84 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
      - Every stage runs at a pinned thread count, and two builds of the
        release commit are compared.
      - the release record (two builds' final DEFs compared)
+   * - 56
+     - Each status packet and each read of ``DROPS`` or ``EVENTS`` gave a
+       count since reset, so software had to keep the last reading and
+       subtract, and lost the count once a counter saturated.
+     - medium
+     - RTL change after freeze, for design revision 2 (``ID`` 0x504C4802).
+       A read returns the count since the previous read and starts the
+       counter again; an increment at the read's capture counts in the
+       next interval, and each count saturates within its interval.
+     - the new testbench cases at both levels (two reads in a row, an
+       increment at the capture, saturation then a read, a read just after
+       reset, the new ``ID``, the lane registers read through the host
+       port); sign-off's bench, coverage, mutant and gate-level checks
+   * - 57
+     - The change must be made in the metal layers of release 1.6, on its
+       routed databases, which must be those of the release.
+     - high
+     - ``make`` takes release 1.6's sources from commit faa293a, lays them
+       out at the release's pinned 8 threads in the build, and holds both
+       final DEFs to the digests of the release record before the change is
+       applied.
+     - ``make base`` (sha256 of both final DEFs), sign-off's ``frozen``
+       check against those databases
+   * - 58
+     - A hand-written patch can differ from the changed RTL in a case that
+       no test reaches.
+     - high
+     - The points where release 1.6's netlists differ from the changed RTL
+       are listed first (lane 34, top 53), and each patched netlist is
+       proved equal to the changed RTL, every point decided.
+     - ``make eco-difference``, ``make eco-equivalence``; sign-off's
+       ``equiv`` and ``rtl``; gate-level runs of the new cases on the
+       patched netlists
+   * - 59
+     - The patch clears each counter through the buffers of its reset. A
+       buffer of that tree that also reached another register would clear
+       it on every read.
+     - high
+     - Every load of the buffers that the patch moves was read from the
+       netlist before it was moved: each is the last gate of a counter bit
+       or a counter's clock-gate enable.
+     - ``make eco-equivalence`` (any other register cleared would differ)
+   * - 60
+     - A change in the layout's base layers, or a cell moved, resized,
+       added or removed, needs new base masks.
+     - high
+     - The patch only moves pins between nets. The stage stops if the cell
+       count changes, and each spare it takes must be one of the pool with
+       every input on its group's ties.
+     - sign-off's ``frozen`` (``base_layers`` and the upper layers the
+       change leaves alone), ``make check-gds-xor`` with its probe (one
+       cell moved, one master swapped)
+   * - 61
+     - Spares are up to 500 um from the logic at the top, so a patched path
+       can miss setup, or a long net driven by a small spare can miss its
+       slew limit.
+     - medium
+     - Each patched function takes the spares nearest its logic, and spare
+       buffers drive the two nets that run to several groups at the top
+       (the status read and its load select). The status read is taken from
+       the request decode, ahead of the response slot's load, whose other
+       terms arrive late.
+     - ``make check-eco-paths`` (slack through every net of the patches at
+       both corners), sign-off's ``slack`` and ``electrical``
+   * - 62
+     - Every changed net is routed again in full, so every layer that its
+       old or new wires take is a new mask.
+     - medium
+     - The global router gives the changed nets no room above Metal3. Held
+       to Metal3, the detailed router would route again every net above
+       it, so it keeps the level's layers. Metal1 keeps its mask, and the
+       layers that change are listed from the GDS.
+     - ``make check-gds-xor`` (the masks to order), sign-off's ``frozen``
+       (``layers``)
+   * - 63
+     - Taking spares into use leaves less of the pool for the next change.
+     - low
+     - The pool left is measured at each level and stated with the
+       release.
+     - ``make check-spares`` (spares in use listed apart, pool left by
+       kind)
