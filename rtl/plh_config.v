@@ -21,11 +21,12 @@ module plh_config #(
     input  wire         malformed,
     input  wire [2:0]   events_dropped,
     input  wire [3:0]   beats_dropped,
+    input  wire         status_read,
     output wire [47:0]  status
 );
 
     localparam TAG_W = $clog2(CARRIERS);
-    localparam [31:0] DESIGN_ID = 32'h504c4801;
+    localparam [31:0] DESIGN_ID = 32'h504c4802;
     localparam [7:0] CARRIER_COUNT = CARRIERS;
 
     reg         local_read;
@@ -98,7 +99,9 @@ module plh_config #(
     assign config_rvalid = local_read | (|cfg_rvalid);
     assign config_rdata = local_read ? top_rdata : {16'd0, lane_rdata};
 
-    // status counters, saturating at 0xffff
+    // status counters, saturating at 0xffff within an interval; a status
+    // read takes them into its response and starts them again, and what
+    // arrives in the read's capture cycle counts in the next interval
     assign events_dropped_next = {1'b0, events_dropped_count} + {14'd0, events_dropped};
     assign malformed_next = {1'b0, malformed_count} + {16'd0, malformed};
 
@@ -107,14 +110,14 @@ module plh_config #(
 
     plh_clock_gate u_events_dropped_gate (
         .clk         (clk),
-        .enable      ((events_dropped != 3'd0) | ~reset_n),
+        .enable      ((events_dropped != 3'd0) | status_read | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (events_dropped_clk)
     );
 
     plh_clock_gate u_malformed_gate (
         .clk         (clk),
-        .enable      (malformed | ~reset_n),
+        .enable      (malformed | status_read | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (malformed_clk)
     );
@@ -122,6 +125,8 @@ module plh_config #(
     always @(posedge events_dropped_clk) begin
         if (!reset_n)
             events_dropped_count <= 16'd0;
+        else if (status_read)
+            events_dropped_count <= {13'd0, events_dropped};
         else
             events_dropped_count <= events_dropped_next[16] ? 16'hffff : events_dropped_next[15:0];
     end
@@ -129,6 +134,8 @@ module plh_config #(
     always @(posedge malformed_clk) begin
         if (!reset_n)
             malformed_count <= 16'd0;
+        else if (status_read)
+            malformed_count <= {15'd0, malformed};
         else
             malformed_count <= malformed_next[16] ? 16'hffff : malformed_next[15:0];
     end
@@ -146,7 +153,7 @@ module plh_config #(
 
             plh_clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((beats_dropped != 4'd0) | ~reset_n),
+                .enable      ((beats_dropped != 4'd0) | status_read | ~reset_n),
                 .test_enable (scan_en),
                 .gated_clk   (count_clk)
             );
@@ -154,6 +161,8 @@ module plh_config #(
             always @(posedge count_clk) begin
                 if (!reset_n) begin
                     count <= 16'd0;
+                end else if (status_read) begin
+                    count <= {13'd0, sum};
                 end else begin
                     count <= next[16] ? 16'hffff : next[15:0];
                 end

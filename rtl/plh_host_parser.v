@@ -27,6 +27,7 @@ module plh_host_parser #(
     output wire         response_load,
     output wire         response_census,
     output wire         response_status,
+    output wire         status_read,
     output wire [23:0]  response_header,
     output reg  [63:0]  response_data
 );
@@ -182,6 +183,8 @@ module plh_host_parser #(
     assign response_load = (issue_read & is_status) | ((state == WAIT_CONFIG) & config_rvalid) | ((state == WAIT_CENSUS) & (|census_result));
     assign response_census = (state == WAIT_CENSUS);
     assign response_status = executing;
+    // the cycle in which the status counters are taken into the response
+    assign status_read = issue_read & is_status;
     assign response_header = request[23:0];
 
     always @* begin

@@ -53,6 +53,11 @@ module plh_lane_config #(
     wire write = access_valid & access_write;
     wire read  = access_valid & ~access_write;
 
+    // a read of DROPS or EVENTS returns the count and starts it again; an
+    // increment in the read's capture cycle counts in the next interval
+    wire read_drops  = read & (access_addr == ADDR_DROPS);
+    wire read_events = read & (access_addr == ADDR_EVENTS);
+
     // settings
     wire settings_clk;
     wire settings_write = write & ((access_addr == ADDR_THRESHOLD) | (access_addr == ADDR_HIT_COUNT) | (access_addr == ADDR_MISS_COUNT));
@@ -80,7 +85,7 @@ module plh_lane_config #(
         end
     end
 
-    // counters, saturating
+    // counters, saturating within an interval, cleared by their read
     reg  [15:0] drops;
     reg  [15:0] events;
     wire [16:0] drops_sum = {1'b0, drops} + {15'd0, drop_count_increment};
@@ -89,14 +94,14 @@ module plh_lane_config #(
 
     plh_clock_gate u_drops_gate (
         .clk         (clk),
-        .enable      (((drop_count_increment != 2'd0) & (drops != 16'hFFFF)) | ~rst_n),
+        .enable      (((drop_count_increment != 2'd0) & (drops != 16'hFFFF)) | read_drops | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (drops_clk)
     );
 
     plh_clock_gate u_events_gate (
         .clk         (clk),
-        .enable      ((event_pulse & (events != 16'hFFFF)) | ~rst_n),
+        .enable      ((event_pulse & (events != 16'hFFFF)) | read_events | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (events_clk)
     );
@@ -104,6 +109,8 @@ module plh_lane_config #(
     always @(posedge drops_clk) begin
         if (!rst_n)
             drops <= 16'd0;
+        else if (read_drops)
+            drops <= {14'd0, drop_count_increment};
         else
             drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
     end
@@ -111,6 +118,8 @@ module plh_lane_config #(
     always @(posedge events_clk) begin
         if (!rst_n)
             events <= 16'd0;
+        else if (read_events)
+            events <= {15'd0, event_pulse};
         else
             events <= events + 16'd1;
     end

@@ -87,6 +87,7 @@ module plh_top #(
     wire               response_load;
     wire               response_census;
     wire               response_status;
+    wire               status_read;
     wire [23:0]        response_header;
     wire [63:0]        response_data;
 
@@ -468,6 +469,7 @@ module plh_top #(
         .response_load   (response_load),
         .response_census (response_census),
         .response_status (response_status),
+        .status_read     (status_read),
         .response_header (response_header),
         .response_data   (response_data)
     );
@@ -495,6 +497,7 @@ module plh_top #(
         .malformed      (malformed),
         .events_dropped (events_dropped),
         .beats_dropped  (beats_dropped),
+        .status_read    (status_read),
         .status         (status)
     );
 
