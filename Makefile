@@ -433,7 +433,7 @@ spares_check = python3 checks/spares.py $(1) --def $(2) --start $(BASE_BUILD)/$(
     --patch flow/$(1)/metal_eco_patch.tcl \
     --lef $(CELL_LEF) $(MACRO_LEFS_$(1)) --spec doc/spec.rst --report $(3)
 
-check-spares:
+check-spares: $(foreach level,$(LEVELS),$($(level)_DIR)/final.def $(BASE_BUILD)/$(level)/6_global_place.def)
 	@mkdir -p $(CHECKS_OUT)
 	$(foreach level,$(LEVELS),$(call spares_check,$(level),$($(level)_DIR)/final.def,$(CHECKS_OUT)/spares_$(level).rpt)$(newline))
 
@@ -578,9 +578,7 @@ check-gate-duty-top:
 	$(call gate_duty_top,$(call rtl_files,plh_top),$(GATE_DUTY_OUT)/plh_top)
 	$(call gate_duty_judge,plh_top,$(GATE_DUTY_OUT)/plh_top) --report $(GATE_DUTY_OUT)/plh_top/duty.rpt
 
-# The simulator refuses a statement of the lane's testbench (an assignment
-# pattern inside a queue concatenation), so the lane runs in Verilator, as
-# sign-off runs it. Its long initial process is compiled without
+# The lane runs in Verilator, as sign-off runs it. Its long initial process is compiled without
 # optimisation, in about two minutes; at -Os it had not finished after fifteen.
 GATE_DUTY_LANE = $(GATE_DUTY_OUT)/plh_lane
 check-gate-duty-lane:
@@ -643,7 +641,7 @@ METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,T
 gds_xor = python3 checks/gds_xor.py $(BASE_GDS_$(1)) $(2) --top $(1) --layers $(LAYER_PROPERTIES) \
     --metal $(METAL_LAYERS) --threads $(THREADS) --report $(3)
 
-check-gds-xor:
+check-gds-xor: $(foreach level,$(LEVELS),$($(level)_DIR)/final.gds $(BASE_GDS_$(level)))
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
 	$(foreach level,$(LEVELS),$(call gds_xor,$(level),$($(level)_DIR)/final.gds,$(CHECKS_OUT)/gds_xor_$(level).rpt) || status=1;) \
@@ -668,11 +666,24 @@ check-gds-xor-probe:
 	$(call gds_xor_probe_case,swapped,^FAIL base layers differ .*(Activ|GatPoly)\.drawing)
 .PHONY: check-gds-xor check-gds-xor-probe
 
+# hand-written mutants of the counters that a read clears, one edit of the new logic each, which
+# the testbenches must catch; the same check given a mutant that changes nothing must fail
+CLEAR_MUTANTS_OUT = $(CHECKS_OUT)/clear_mutants
+clear_mutants = python3 checks/clear_mutants.py --out $(CLEAR_MUTANTS_OUT) --threads $(THREADS) \
+    --models $(CELL_MODELS) $(SRAM_MODELS_plh_top)
+
+check-clear-mutants:
+	@mkdir -p $(CLEAR_MUTANTS_OUT)
+	$(clear_mutants)
+	@if $(clear_mutants) --probe > $(CLEAR_MUTANTS_OUT)/probe.log 2>&1; then \
+	    cat $(CLEAR_MUTANTS_OUT)/probe.log; echo "the check passed a mutant that changes nothing"; exit 1; fi
+	@grep '^SURVIVED .* no_change ' $(CLEAR_MUTANTS_OUT)/probe.log
+
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
     check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe check-gds-xor \
-    check-gds-xor-probe check-eco-paths
+    check-gds-xor-probe check-eco-paths check-clear-mutants
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
-    check-reset check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe
+    check-reset check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe check-clear-mutants
 
 # tables of doc/integration.rst from a signed-off build, which TABLES_FROM
 # names as the document cites it; make checks times only the slow and fast
@@ -698,11 +709,14 @@ integration-tables:
 
 # the spare cells that each level's patch uses, with the farthest driver or
 # load of each, as tables for the run record
+ECO_TABLES ?= $(CHECKS_OUT)/eco_spares.rst
+ECO_SOURCE ?= $(BUILD)
+
 eco-tables:
 	@mkdir -p $(CHECKS_OUT)
 	$(foreach level,$(LEVELS),python3 checks/eco_table.py $(level) --def $($(level)_DIR)/final.def \
 	    --patch flow/$(level)/metal_eco_patch.tcl --lef $(CELL_LEF) $(MACRO_LEFS_$(level)) \
-	    --out $(CHECKS_OUT)/eco_$(level).rst$(newline))
+	    --source "$(ECO_SOURCE)" --out $(ECO_TABLES) $(if $(filter-out $(firstword $(LEVELS)),$(level)),--append)$(newline))
 .PHONY: eco-tables
 
 # hand-off to chip integration: the views of both levels, written from the
