@@ -94,7 +94,30 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - not run (the check came with release 1.6)
      - not run; in release 1.6 both levels pass (51 and 24 groups, 1.95%
        and 1.71%, furthest function cell 108.7 and 483.6 um), and the
-       lane with group 0 removed and with one input floating fails
+       lane with group 0 removed and with one input floating fails; in
+       release 1.7 the spares in use are listed apart, and each must be
+       one that its level's patch names
+   * - ``check-gds-xor`` and ``check-gds-xor-probe``
+     - ``checks/gds_xor.py`` and ``checks/gds_xor_probe.py``
+       (``eco_1.7.rst``)
+     - not run (the check came with release 1.7)
+     - not run; in release 1.7 only metal and via layers differ from
+       release 1.6 (lane Via1 to Metal5, top Via1 to TopMetal1), and the
+       lane with one cell moved by one site, and with one master swapped,
+       fails with Activ and GatPoly named. Release 1.6 against itself
+       passes with no layer differing
+   * - ``check-eco-paths-LEVEL-CORNER``
+     - ``checks/eco_paths.tcl``
+     - not run (the check came with release 1.7)
+     - not run; in release 1.7 setup through the patches' nets +2.972 ns
+       (lane) and +0.371 ns (top), hold +0.175 and +0.183 ns. A patch
+       naming nets that the netlist lacks fails it
+   * - ``check-clear-mutants``
+     - ``checks/clear_mutants.py``
+     - not run (the check came with release 1.7)
+     - not run; in release 1.7 the testbenches catch all 22 hand-written
+       mutants of the clear-on-read logic, and a mutant that changes
+       nothing survives every lane run and fails the check
 
 Every check ran inside ``make signoff`` on the sign-off folders of the same
 run. When the checks were first written, the flat checks and the
