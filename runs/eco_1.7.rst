@@ -278,6 +278,10 @@ sign-off's netlist and parasitics.
      - +0.371 ns (``_03702_`` to ``u_config.g_beats.count[2]``)
      - +0.183 ns
 
+Every net with its worst path at both corners:
+
+.. include:: eco_1.7_paths.rst
+
 The top's path through the patch is now its worst setup path: from the
 parser's state through the status read, 1,000 um to the beats counter's
 adder inputs, and along the adder's carry chain. It leaves the top's setup
