@@ -555,6 +555,20 @@ endef
 
 $(foreach run,$(CENSUS_PIN_RUNS),$(eval $(call census_pin_rules,$(run))))
 
+# the top testbench at 8 carriers, where tags 4 to 7 share the streams with
+# tags 0 to 3 and every one must lock and be counted; sign-off's bench keeps
+# the default of 6, so this run stands apart from it
+CARRIERS_OUT = $(CHECKS_OUT)/carriers
+check-carriers:
+	@mkdir -p $(CARRIERS_OUT)
+	$(call simulate,plh_top_tb,$(CELL_MODELS) $(SRAM_MODELS_plh_top) $(call rtl_files,plh_top) tb/plh_top_tb.sv +test=carriers,\
+	    tb,FUNCTIONAL,$(CARRIERS_OUT)/carriers.log,CARRIERS=8)
+	@tail -1 $(CARRIERS_OUT)/carriers.log | grep -q '^BENCH PASS' || { tail -5 $(CARRIERS_OUT)/carriers.log; exit 1; }
+	@test "$$(grep -cE '^lane [0-3] tag [0-7]: [0-9]+ events, ' $(CARRIERS_OUT)/carriers.log)" -eq 8 || \
+	    { echo "the run does not report all 8 carriers"; exit 1; }
+	@grep -E '^lane [0-3] tag [0-7]: [0-9]+ events, |^carrier pairs: ' $(CARRIERS_OUT)/carriers.log
+.PHONY: check-carriers
+
 # each clock gate's enabled share of the workload's cycles against its bound
 # in the specification, from a counter bound to every gate of the RTL, in
 # the workload run of each level's testbench as the design's JSON gives it

@@ -38,6 +38,9 @@ check census make BUILD="$build" THREADS="$threads" check-census
 # the census memory pin rule at every census macro, in the top testbench's cases
 check census_pins make BUILD="$build" THREADS="$threads" check-census-pins
 
+# the top at 8 carriers, where tags 6 and 7 lock and are counted like the others
+check carriers make BUILD="$build" THREADS="$threads" check-carriers
+
 # each clock gate's enabled share of the top's workload, every lane's gates
 # included, and the failing run with one enable tied high
 check gate_duty make BUILD="$build" THREADS="$threads" check-gate-duty-top check-gate-duty-tied
