@@ -48,6 +48,11 @@ SYNTH_LIBS_plh_top := $(CELL_LIB) $(PLATFORM_DIR)/lib/$(CENSUS)_$(CORNER).lib
 BLACKBOXES_plh_lane :=
 BLACKBOXES_plh_top := plh_lane
 
+# the lane is laid out once, at its default CARRIERS; the top's netlist names
+# it bare, after each instance's values are held to these
+HARD_BLOCKS_plh_lane :=
+HARD_BLOCKS_plh_top := plh_lane:CARRIERS=6
+
 script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
 # content stamps: a stage runs again only when the bytes of its inputs change
@@ -67,16 +72,17 @@ $(1)_LIBERTY := $(CELL_LIB) $$(MACRO_LIBS_$(1))
 $(1)_LIBERTY_FAST := $(CELL_LIB_FAST) $$(MACRO_LIBS_FAST_$(1))
 $(1)_SDC := constraints/$(1).func.sdc
 
-$$($(1)_DIR)/synth.stamp: $$(call rtl_files,$(1)) $$($(1)_SDC) tools/synth.tcl $$(SYNTH_LIBS_$(1)) FORCE
-	$$(call stamp,$$(SYNTH_VERSION) $$(value synthesize) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+$$($(1)_DIR)/synth.stamp: $$(call rtl_files,$(1)) $$($(1)_SDC) tools/synth.tcl flow/box_parameters.py $$(SYNTH_LIBS_$(1)) FORCE
+	$$(call stamp,$$(SYNTH_VERSION) $$(value synthesize) $$(DONT_USE) $$(BLACKBOXES_$(1)) $$(HARD_BLOCKS_$(1)))
 
 $$($(1)_NETLIST): $$($(1)_DIR)/synth.stamp
 	@mkdir -p $$($(1)_DIR)/synth/reports $$($(1)_DIR)/logs
 	rm -rf $$($(1)_DIR)/synth/stages
 	DESIGN=$(1) RTL_FILES="$$(call rtl_files,$(1))" SDC=$$($(1)_SDC) LIBERTY="$$(SYNTH_LIBS_$(1))" \
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BLACKBOXES="$$(BLACKBOXES_$(1))" NETLIST=$$@ \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) BLACKBOXES="$$(BLACKBOXES_$(1))" NETLIST=$$(@:.v=.boxes.v) \
 	STAGES=$$($(1)_DIR)/synth/stages REPORTS=$$($(1)_DIR)/synth/reports THREADS=$(THREADS) \
 	DONT_USE="$(DONT_USE)" RESET=rst_n SDC_HELPERS=$(SDC_HELPERS) $$(call synthesize,$$($(1)_DIR)/logs/synth.log)
+	python3 flow/box_parameters.py $$(@:.v=.boxes.v) $$@ $$(foreach block,$$(HARD_BLOCKS_$(1)),--box $$(block))
 
 $(subst plh_,,$(1))-synth: $$($(1)_NETLIST)
 endef

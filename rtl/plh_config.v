@@ -1,5 +1,5 @@
 module plh_config #(
-    parameter CARRIERS = 8
+    parameter CARRIERS = 6
 ) (
     input  wire         clk,
     input  wire         reset_n,

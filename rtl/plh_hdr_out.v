@@ -1,5 +1,5 @@
 module plh_hdr_out #(
-    parameter CARRIERS = 8
+    parameter CARRIERS = 6
 ) (
     input  wire                          clk,
     input  wire                          rst_n,

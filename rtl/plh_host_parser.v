@@ -1,5 +1,5 @@
 module plh_host_parser #(
-    parameter CARRIERS = 8
+    parameter CARRIERS = 6
 ) (
     input  wire         clk,
     input  wire         reset_n,

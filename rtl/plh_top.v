@@ -34,6 +34,13 @@ module plh_top #(
 
     localparam TAG_W = $clog2(CARRIERS);
 
+    // eight census banks take a lane's carriers by tag bit 2, so 8 is the most
+    generate
+        if (CARRIERS < 6 || CARRIERS > 8) begin : g_carriers_range
+            $fatal(1, "plh_top takes CARRIERS of 6 to 8, not %0d", CARRIERS);
+        end
+    endgenerate
+
     wire [3:0]         lane_reset_n;
     wire               census_reset_n;
     wire               host_reset_n;
@@ -177,7 +184,9 @@ module plh_top #(
     );
 
     // lanes
-    plh_lane u_lane0 (
+    plh_lane #(
+        .CARRIERS (CARRIERS)
+    ) u_lane0 (
         .clk          (clk),
         .rst_n        (lane_reset_n[0]),
         .in_valid     (in_valid[0]),
@@ -205,7 +214,9 @@ module plh_top #(
         .scan_out     (scan_out[3:0])
     );
 
-    plh_lane u_lane1 (
+    plh_lane #(
+        .CARRIERS (CARRIERS)
+    ) u_lane1 (
         .clk          (clk),
         .rst_n        (lane_reset_n[1]),
         .in_valid     (in_valid[1]),
@@ -233,7 +244,9 @@ module plh_top #(
         .scan_out     (scan_out[7:4])
     );
 
-    plh_lane u_lane2 (
+    plh_lane #(
+        .CARRIERS (CARRIERS)
+    ) u_lane2 (
         .clk          (clk),
         .rst_n        (lane_reset_n[2]),
         .in_valid     (in_valid[2]),
@@ -261,7 +274,9 @@ module plh_top #(
         .scan_out     (scan_out[11:8])
     );
 
-    plh_lane u_lane3 (
+    plh_lane #(
+        .CARRIERS (CARRIERS)
+    ) u_lane3 (
         .clk          (clk),
         .rst_n        (lane_reset_n[3]),
         .in_valid     (in_valid[3]),
