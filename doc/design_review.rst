@@ -651,3 +651,16 @@ covers it. Lane bench runs are named ``lane:CASE`` and top bench runs
        release.
      - ``make check-spares`` (spares in use listed apart, pool left by
        kind)
+   * - 64
+     - Elaborated at ``CARRIERS`` = 8, the top passed tags 6 and 7 to lanes
+       that kept their own value of 6, so carriers 6 and 7 were never
+       found, reported or counted. ``TAG_W`` is 3 at both values, so
+       elaboration did not fail.
+     - high
+     - Every instance of a module with ``CARRIERS`` or ``TAG_W`` takes it
+       from its parent, and every default is 6. The top stops elaboration
+       outside 6 to 8, the range that its eight census banks serve. The
+       top's netlist names the lane without parameters only after each
+       instance's values match those the lane is laid out with.
+     - ``make check-carriers`` (the top testbench at 8 carriers, where
+       carriers 6 and 7 lock and are counted), the top's synthesis
