@@ -701,7 +701,7 @@ check-clear-mutants:
 
 checks: check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan check-reset \
     check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe check-gds-xor \
-    check-gds-xor-probe check-eco-paths check-clear-mutants
+    check-gds-xor-probe check-eco-paths check-clear-mutants check-carriers
 .PHONY: checks check-flat check-insertion check-paths check-hold-buffers check-floorplan check-topmetal2 check-em check-scan \
     check-reset check-census check-census-pins check-gate-duty check-antenna-strict check-spares check-spares-probe check-clear-mutants
 
