@@ -608,8 +608,9 @@ headers that were decoded right and still held back, the second the share
 held back whatever their code. The third gives the share of false candidates
 on payload whose code has a frame length, which frame lock would take without
 the test, and the last the share that has a frame length and passes the test.
-Made by ``python3 model/study.py --seed 20241``, 20,000 headers and 20,000
-payload windows a row.
+Every row is at a frequency offset of 0%. Made by
+``python3 model/study.py --seed 20241``, 20,000 headers and 20,000 payload
+windows a row.
 
 ==========  =======================  =====================  =============================  =======================
 Es/N0 (dB)  true header, right code  true header, any code  false candidate, valid length  false candidate, passes
@@ -697,9 +698,14 @@ With the score and the reset settings of this specification, the design
 supports carriers at an Es/N0 of +4 dB or more and a residual frequency
 offset within plus or minus 0.3% of the symbol rate (82 kHz at 27.5 Msym/s).
 In that range the PLS code error rate is under 5e-5 (no error in 20,000
-headers a point), the signal-over-noise test holds back no true header, a
-header is missed with a probability of at most 4.2%, and a carrier of dummy
-frames reaches ``LOCK`` in a median of 2.4 to 2.7 frames.
+headers a point), the signal-over-noise test holds back under 1e-3 of true
+headers, a header is missed with a probability of at most 4.2%, and a carrier
+of dummy frames reaches ``LOCK`` in a median of 2.4 to 2.7 frames. The test
+holds back true headers at an offset because the estimator remodulates the 64
+PLSC symbols with one gain, so the turn of the later symbols counts as noise.
+At +4 dB, ``python3 model/study.py --seed 20241 --offsets --trials 100000``
+found none of 100,000 headers held back at 0% and +0.2%, 1 at -0.2%, 10 at
+plus and minus 0.25%, and 70 and 66 at +0.3% and -0.3%.
 
 A locked carrier returns to ``SEARCH`` after three consecutive misses
 (``MISS_COUNT`` 3). At +4 dB that happens at 6.4e-5 of headers, about once

@@ -134,18 +134,21 @@ def fair_false_alarm(threshold):
     return sum(math.comb(25, n) for n in range(26) if abs(25 - 2 * n) >= threshold) / 2 ** 25
 
 
+def true_header_results(rng, count, esn0_db, frequency, lead=40):
+    # decoded at the true position, as frame lock decodes an expected header
+    i, q, codes = header_trials(rng, count, esn0_db, frequency, lead)
+    end = lead + 25
+    r_i, r_q = references(i[:, end - 26:end + 1], q[:, end - 26:end + 1])
+    plsc = slice(lead + 26, lead + 90)
+    y_i, y_q = derotate(i[:, plsc], q[:, plsc])
+    decoded, signal, noise = decode(y_i, y_q, r_i[:, -1], r_q[:, -1])
+    return decoded == codes, signal <= noise
+
+
 def gate_table(rng, levels, count):
-    # true headers: decoded at the true position, as frame lock decodes an expected header
     rows = []
-    lead = 40
     for esn0_db in levels:
-        i, q, codes = header_trials(rng, count, esn0_db, 0.0, lead)
-        end = lead + 25
-        r_i, r_q = references(i[:, end - 26:end + 1], q[:, end - 26:end + 1])
-        plsc = slice(lead + 26, lead + 90)
-        y_i, y_q = derotate(i[:, plsc], q[:, plsc])
-        decoded, signal, noise = decode(y_i, y_q, r_i[:, -1], r_q[:, -1])
-        blocked = signal <= noise
+        right, blocked = true_header_results(rng, count, esn0_db, 0.0)
 
         # false candidates: the same decode on 64 symbols of payload with R of payload
         symbols = qpsk(rng, count * 91).reshape(count, 91)
@@ -159,8 +162,16 @@ def gate_table(rng, levels, count):
         y_i, y_q = derotate(fi[:, 27:], fq[:, 27:])
         false_code, false_signal, false_noise = decode(y_i, y_q, f_ri[:, -1], f_rq[:, -1])
         false_length = FRAME_LENGTHS_ARRAY[false_code] > 0
-        rows.append(((blocked & (decoded == codes)).mean(), blocked.mean(),
+        rows.append(((blocked & right).mean(), blocked.mean(),
                      false_length.mean(), (false_length & (false_signal > false_noise)).mean()))
+    return rows
+
+
+def gate_offset_table(rng, esn0_db, frequencies, count):
+    rows = []
+    for frequency in frequencies:
+        right, blocked = true_header_results(rng, count, esn0_db, frequency)
+        rows.append((int((blocked & right).sum()), int(blocked.sum())))
     return rows
 
 
@@ -230,9 +241,22 @@ def main():
     parser.add_argument("--positions", type=int, default=2000000)
     parser.add_argument("--acquisitions", type=int, default=40)
     parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--offsets", action="store_true",
+                        help="only the signal-over-noise test on true headers at +4 dB against frequency offset")
     arguments = parser.parse_args()
     rng = np.random.default_rng(arguments.seed)
     count = arguments.trials
+
+    if arguments.offsets:
+        level = 4
+        frequencies = [0.0, 0.002, -0.002, 0.0025, -0.0025, 0.003, -0.003]
+        rows = gate_offset_table(rng, level, frequencies, count)
+        table("True headers held back by the signal-over-noise test at %+d dB (%d headers a point)"
+              % (level, count),
+              ["offset", "right code", "any code", "right code (rate)", "any code (rate)"],
+              [["%+.2f%%" % (100 * frequency), str(right), str(any_code), rate(right / count, count),
+                rate(any_code / count, count)] for frequency, (right, any_code) in zip(frequencies, rows)])
+        return 0
 
     checked = check_against_lane(rng)
     print("Vectorized correlator checked against the lane model at %d beats and offsets." % checked)
