@@ -183,13 +183,14 @@ On each beat, by state:
 ``VERIFY`` or ``LOCK``, at the expected position
    The decision is a hit when the score at the expected offset reaches
    ``THRESHOLD``. In ``VERIFY`` a hit increments the hit counter and moves to
-   ``LOCK`` (misses 0) when it reaches ``HIT_COUNT``; a miss returns to
-   ``SEARCH`` with ``exp_pos`` invalid, and nothing is captured. In ``LOCK`` a
-   hit clears the miss counter and a miss increments it; at ``MISS_COUNT``
-   misses the carrier returns to ``SEARCH`` (counters 0, ``exp_pos``
-   invalid) and nothing is captured. Otherwise the header at the expected
-   offset is captured, hit or miss, as an expected header, and
-   ``exp_pos`` advances by ``len`` until its decode gives a new length.
+   ``LOCK`` (misses 0) when it reaches or passes ``HIT_COUNT``; a miss
+   returns to ``SEARCH`` with ``exp_pos`` invalid, and nothing is captured.
+   In ``LOCK`` a hit clears the miss counter and a miss increments it; when
+   the miss counter reaches or passes ``MISS_COUNT`` the carrier returns to
+   ``SEARCH`` (counters 0, ``exp_pos`` invalid) and nothing is captured.
+   Otherwise the header at the expected offset is captured, hit or miss, as
+   an expected header, and ``exp_pos`` advances by ``len`` until its decode
+   gives a new length.
 
 ``VERIFY`` or ``LOCK``, elsewhere
    Nothing happens; hits away from the expected position are ignored.
