@@ -177,8 +177,8 @@ On each beat, by state:
    has a capture open, the candidate with the higher score keeps or restarts
    it and the other is dropped; on equal scores the open capture wins. A
    restart uses the same slot from word 0. With no capture open, the
-   candidate takes a free slot, or is dropped when none is free. Searching
-   candidates never take an occupied slot.
+   candidate takes the lowest free slot, or is dropped when none is free.
+   Searching candidates never take an occupied slot.
 
 ``VERIFY`` or ``LOCK``, at the expected position
    The decision is a hit when the score at the expected offset reaches
