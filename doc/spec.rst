@@ -93,8 +93,10 @@ S = 64,800 / (90 x bits) for normal frames (b6 = 0) and 16,200 / (90 x bits)
 for short frames (b6 = 1). The frame length is L = 90 (S + 1), plus
 36 x floor((S - 1) / 16) when pilots are on (b7 = 1). Examples: QPSK normal
 32,490 (33,282 with pilots), QPSK short 8,190 (8,370), 32APSK short 3,330
-(3,402). The codes that DVB-S2X adds beyond these 7 bits are out of scope: a
-reserved code gives no length.
+(3,402). EN 302 307-1 has no short frames at rate 9/10 (MODCOD 11, 17, 23
+and 28 with b6 = 1), and the table gives them the formula's length. The codes
+that DVB-S2X adds beyond these 7 bits are out of scope: a reserved code gives
+no length.
 
 Lane function
 -------------
