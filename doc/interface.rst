@@ -416,8 +416,9 @@ any queued header event. Header events wait in a queue of 8 in the order in
 which the lanes gave them, lower lane first within a cycle. An event keeps
 its place in the queue until its last word has been loaded for sending, so
 the queue counts the event being sent. An event that finds the queue full
-is dropped and counted in ``events_dropped``; an event leaving in the same
-cycle does not make room for it.
+is dropped and counted in ``events_dropped``. An event seen on ``hdr_valid``
+at edge *H* is dropped when 8 events are queued at H, counting one whose last
+word is loaded at H and those of lower lanes seen at H.
 ``beats_dropped`` counts station beats with a tag at or above ``CARRIERS``.
 
 A status read returns the three counters and starts each of them again, so
