@@ -353,6 +353,8 @@ Lane registers are returned in bits [15:0] of a 32-bit word.
      - 6
      - carriers per lane
 
+Other top addresses and targets 5 to 15 read 0 and ignore writes.
+
 Host packets
 ------------
 
