@@ -355,6 +355,11 @@ Lane registers are returned in bits [15:0] of a 32-bit word.
 
 Other top addresses and targets 5 to 15 read 0 and ignore writes.
 
+While ``EVENT_ENABLE`` is 0, new events are neither queued nor counted in
+``events_dropped``, and queued events are still sent. A write whose last word
+is taken at edge *T* applies to events seen on ``hdr_valid`` from edge T + 2
+on.
+
 Host packets
 ------------
 
