@@ -264,8 +264,11 @@ high, and read when ``cfg_valid`` is sampled high with ``cfg_write`` low. A
 read at edge *n* gives ``cfg_rvalid`` and ``cfg_rdata`` at edge n + 2. A
 write takes effect for beats that reach frame lock after it; beats within 8
 cycles of the write may see either value, so software must change settings
-only on a quiet carrier or accept one decision with either value. Unused
-addresses read 0 and ignore writes.
+only on a quiet carrier or accept one decision with either value. At the
+top's pins, a beat taken at the ``chK_`` pins more than 8 edges before the
+edge at which the write's last word is taken sees the old value, and one
+taken more than 8 edges after it the new value. Unused addresses read 0 and
+ignore writes.
 
 ``DROPS`` and ``EVENTS`` (access RC) count over intervals. A read of either
 register returns its count since the previous read of that register, or
