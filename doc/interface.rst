@@ -284,6 +284,9 @@ interval, and the count that follows a saturated read starts from the
 increment at its capture, if there is one. A read of another register, or a
 write to any address, changes neither count.
 
+A read of ``LOCKED`` sampled at edge *n* shows the frame-lock state after the
+decisions on beats sampled at ``in_`` up to edge n - 4.
+
 .. list-table::
    :header-rows: 1
 
@@ -462,6 +465,12 @@ capture, if there is one.
      - 2 edges after the beat is taken at the ``chK_`` pins (up to 4 at one
        edge)
 
+A configuration or census read is executed at the edge *C* at which a status
+read in its place would be captured. A lane register read is sampled at the
+lane's configuration port (edge *n* of Lane registers) at C + 1. A census read
+returns the updates of events seen on ``hdr_valid`` up to edge C, and none
+later.
+
 Responses are never dropped. The parser holds ``host_in_ready`` low while a
 response can't be queued, so a stalled ``host_out_`` stops the parser but
 never the census.
@@ -487,8 +496,8 @@ Where requests meet
      - an increment at the read's capture goes to the next read, one at an
        earlier edge to this one
    * - census read without clear and an update in flight
-     - the read returns the entry before or after the update, in the order
-       the engine took them
+     - the read returns the update when its event was seen on ``hdr_valid``
+       no later than the read's execution (Host packets)
    * - all capture slots busy
      - a searching candidate is dropped; an expected header takes a
        searching candidate's slot as the specification states, else is
