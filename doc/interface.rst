@@ -434,6 +434,12 @@ at edge *H* is dropped when 8 events are queued at H, counting one whose last
 word is loaded at H and those of lower lanes seen at H.
 ``beats_dropped`` counts station beats with a tag at or above ``CARRIERS``.
 
+With ``host_out_ready`` high and nothing ahead of it, an event's first word is
+seen on ``host_out_data`` 2 edges after the event is seen on ``hdr_valid``,
+and a response's first word 3 (status read), 4 (top register), 6 (lane
+register) or 7 (census read, its bank idle) edges after its request's last
+word is taken.
+
 A status read returns the three counters and starts each of them again, so
 every status packet gives the counts since the previous status read, or
 since reset. The parser executes a request in the cycle after its last word
