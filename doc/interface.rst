@@ -4,8 +4,10 @@ Interface
 GOOSEFISH-PLH has one clock (``clk``) and one synchronous, active-low reset
 (``rst_n``). Every port is sampled or driven on the rising edge of ``clk``.
 Stream ports use valid/ready handshakes: a transfer takes place at a rising
-edge at which both ``valid`` and ``ready`` are high. Numbers in this document
-assume ``CARRIERS`` = 6, so the tag is 3 bits wide (``TAG_W`` =
+edge at which both ``valid`` and ``ready`` are high. Once ``host_out_valid``
+is high it stays high, with ``host_out_data`` and ``host_out_last``
+unchanged, until the word is taken or ``rst_n`` is sampled low. Numbers in
+this document assume ``CARRIERS`` = 6, so the tag is 3 bits wide (``TAG_W`` =
 ``$clog2(CARRIERS)``).
 
 Edges are counted by a synchronous observer. Where a time is given as "edge
