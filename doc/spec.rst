@@ -18,7 +18,8 @@ Msym/s. The first synthesis of the lane gave 25,773 cells at 8 carriers and
 23,672 at 6. The architecture allows 6 to 12 carriers, and 6 is the value
 that brings the lane nearest its planned 17,000 cells. The decoder and
 estimator, which do not depend on ``CARRIERS``, are about 12,600 of them.
-The top, with eight census banks, takes ``CARRIERS`` of 6 to 8.
+The top, with eight census banks, takes ``CARRIERS`` of 6 to 8, and its
+elaboration stops with an error at any other value.
 
 DVB-S2 constants
 ----------------
