@@ -44,9 +44,9 @@ endef
 
 # simulation: poppy in four states from X, with the kit's cell models run
 # without their specify blocks; the testbench's $error gives exit 1
-# $(call simulate,top,sources,include folders,defines,log[,parameters of the top as NAME=VALUE])
-simulate = poppy sim -nospecify --threads $(THREADS) --top $(1) $(foreach folder,$(3),-I$(folder)) \
-    $(foreach name,$(4),-D$(name)) $(foreach parameter,$(6),-G$(parameter)) $(2) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+# $(call simulate,tops,sources,include folders,defines,log)
+simulate = poppy sim -nospecify --threads $(THREADS) $(foreach top,$(1),--top $(top)) $(foreach folder,$(3),-I$(folder)) \
+    $(foreach name,$(4),-D$(name)) $(2) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
 
 # logic difference: the same job on a netlist that is not expected to pass,
 # with every differing point reported, listed by tools/difference.py from
