@@ -563,12 +563,13 @@ $(foreach run,$(CENSUS_PIN_RUNS),$(eval $(call census_pin_rules,$(run))))
 
 # the top testbench at 8 carriers, where tags 4 to 7 share the streams with
 # tags 0 to 3 and every one must lock and be counted; sign-off's bench keeps
-# the default of 6, so this run stands apart from it
+# the default of 6 and may not override the design's parameters, so a second
+# top sets them
 CARRIERS_OUT = $(CHECKS_OUT)/carriers
 check-carriers:
 	@mkdir -p $(CARRIERS_OUT)
-	$(call simulate,plh_top_tb,$(CELL_MODELS) $(SRAM_MODELS_plh_top) $(call rtl_files,plh_top) tb/plh_top_tb.sv +test=carriers,\
-	    tb,FUNCTIONAL,$(CARRIERS_OUT)/carriers.log,CARRIERS=8)
+	$(call simulate,plh_top_tb plh_top_tb_at_8,$(CELL_MODELS) $(SRAM_MODELS_plh_top) $(call rtl_files,plh_top) \
+	    tb/plh_top_tb.sv tests/plh_top_tb_at_8.sv +test=carriers,tb,FUNCTIONAL,$(CARRIERS_OUT)/carriers.log)
 	@tail -1 $(CARRIERS_OUT)/carriers.log | grep -q '^BENCH PASS' || { tail -5 $(CARRIERS_OUT)/carriers.log; exit 1; }
 	@test "$$(grep -cE '^lane [0-3] tag [0-7]: [0-9]+ events, ' $(CARRIERS_OUT)/carriers.log)" -eq 8 || \
 	    { echo "the run does not report all 8 carriers"; exit 1; }
