@@ -54,8 +54,12 @@ After it, each of the 8 carriers gives 5 events and 3 counted headers:
    lane 2 tag 6: 5 events, 3 counted in census entry 256 of bank 5
    lane 3 tag 7: 5 events, 3 counted in census entry 384 of bank 7
 
-The same run in Verilator fails and passes alike. The testbench's other runs
-at 6 carriers pass unchanged, at both levels.
+The testbench that sign-off builds may not override the design's
+parameters, so the run takes a second top whose ``defparam`` lines set the
+testbench and its design to 8. Verilator takes no such ``defparam``, so the
+run is the simulator's alone. The testbench's other runs at 6 carriers pass
+unchanged at both levels, and sign-off's bench, coverage and mutants at the
+top pass with it.
 
 .. list-table::
    :header-rows: 1
