@@ -118,6 +118,12 @@ netlists (``layout/final.v``), parasitics and drop-analysis currents.
      - not run; in release 1.7 the testbenches catch all 22 hand-written
        mutants of the clear-on-read logic, and a mutant that changes
        nothing survives every lane run and fails the check
+   * - ``check-carriers``
+     - ``tb/plh_top_tb.sv`` (``+test=carriers``) with
+       ``tests/plh_top_tb_at_8.sv`` (``carriers.rst``)
+     - not run (the check came with release 1.8)
+     - not run; in release 1.8 each of the 8 carriers gives 5 events and 3
+       counted headers, every event 4 edges after its lane shows it
 
 Every check ran inside ``make signoff`` on the sign-off folders of the same
 run. When the checks were first written, the flat checks and the
@@ -415,6 +421,14 @@ Each script was run once on an input made wrong on purpose, and failed
        ``check-antenna-strict``
      - ``31 rules run, 14 markers`` (``Ant.b`` on each of seven layers), and
        the check goes on only because the probe fails
+   * - ``check-carriers``
+     - the RTL before the lanes took the top's ``CARRIERS`` (commit d5b22fb)
+     - ``BENCH FAIL no event for lane 2 tag 6 where due: header 1 of 5,
+       81980000 000003b1 00400000, due at edge 1138``, exit 1
+   * - box_parameters.py (top synthesis)
+     - the top synthesized at ``CARRIERS`` = 8, held to the lane's 6
+     - ``FAIL line 10191: u_lane3 sets CARRIERS = 8, plh_lane was laid out
+       with 6``, the same for the other three lanes, exit 1
    * - gate_duty.py (``check-gate-duty-tied``)
      - a copy of the decoder's RTL, written at run time, with the enable of
        ``u_rm_decoder.u_clock_gate`` tied to ``1'b1``, in the top's run;
