@@ -114,7 +114,9 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` and ``THREADS=4`` on a clean clone of
-2db99eb passed 10 of 10 checks in 33 min 56 s, beside the release build.
+2db99eb passed 10 of 10 checks in 33 min 56 s, beside the release build,
+and a trial of 9deb920, after this record's first commit, passed 10 of 10
+in 34 min 14 s alone.
 A trial of 4ad24dc failed ``top_function``: sign-off's design check refused
 the testbench's override of the design's ``CARRIERS``, and its mutant runs
 could not build the testbench. Since 2db99eb the testbench instantiates the
